@@ -97,6 +97,20 @@ module stb_write_pipe #(
         end
     endfunction
 
+    // Order of two tags that lie within ENTRIES of each other. Equal indexes
+    // with different wrap bits are a full buffer's free and tail tags, so the
+    // first one counts as older.
+    function tag_older;
+        input [7:0] tag;
+        input [7:0] than_tag;
+        begin
+            if (tag[7] == than_tag[7])
+                tag_older = tag[6:0] < than_tag[6:0];
+            else
+                tag_older = tag[6:0] >= than_tag[6:0];
+        end
+    endfunction
+
     wire [8:0] allocated_count = tag_distance(free_tag, tail_tag);
     wire [8:0] flush_distance = tag_distance(free_tag, flush_tag);
 
@@ -116,26 +130,32 @@ module stb_write_pipe #(
     assign spa0_ready = spa_ready_all[0];
     assign spa1_ready = spa_ready_all[1];
 
-    // Queue heads of both pipes
-    wire [1:0]   data_request;
-    wire [1:0]   data_grant;
-    wire [3:0]   data_head_bank;
-    wire [9:0]   data_head_row;
-    wire [183:0] data_head_word;
-    wire [15:0]  data_head_tag;
-    wire [1:0]   page_request;
-    wire [1:0]   page_grant;
-    wire [3:0]   page_head_bank;
-    wire [9:0]   page_head_row;
-    wire [91:0]  page_head_word;
-    wire [19:0]  page_head_hash;
-    wire [15:0]  page_head_tag;
+    // Next writes chosen in this cycle, one per pipe
+    wire [1:0]       data_next_request;
+    wire [3:0]       data_next_bank;
+    wire [1:0]       page_next_request;
+    wire [3:0]       page_next_bank;
 
-    // Give pipe 0 the bank when both heads want the same one
-    assign data_grant[0] = data_request[0];
-    assign data_grant[1] = data_request[1] & ~(data_request[0] & (data_head_bank[1:0] == data_head_bank[3:2]));
-    assign page_grant[0] = page_request[0];
-    assign page_grant[1] = page_request[1] & ~(page_request[0] & (page_head_bank[1:0] == page_head_bank[3:2]));
+    // Give pipe 0 the bank when both want the same one
+    wire data_conflict = data_next_request[0] & data_next_request[1] & (data_next_bank[1:0] == data_next_bank[3:2]);
+    wire page_conflict = page_next_request[0] & page_next_request[1] & (page_next_bank[1:0] == page_next_bank[3:2]);
+
+    // Issue registers, presented to the macros in this cycle
+    wire [1:0]       data_present;
+    wire [1:0]       data_retain;
+    wire [1:0]       data_issue_removed;
+    wire [2*BANKS-1:0] data_issue_select;
+    wire [9:0]       data_issue_row;
+    wire [183:0]     data_issue_word;
+    wire [15:0]      data_issue_tag;
+    wire [1:0]       page_present;
+    wire [1:0]       page_retain;
+    wire [1:0]       page_issue_removed;
+    wire [2*BANKS-1:0] page_issue_select;
+    wire [9:0]       page_issue_row;
+    wire [91:0]      page_issue_word;
+    wire [19:0]      page_issue_hash;
+    wire [15:0]      page_issue_tag;
 
     genvar pipe;
     genvar slot;
@@ -177,9 +197,10 @@ module stb_write_pipe #(
 
             wire [1:0]  data_in_bank = bank_of(data_in_tag[6:0]);
             wire [4:0]  data_in_row = row_of(data_in_tag[6:0]);
+            wire [8:0]  data_in_distance = tag_distance(free_tag, data_in_tag);
 
             // Drop writes that a flush removes
-            wire data_in_flushed = flush_valid & (tag_distance(free_tag, data_in_tag) >= flush_distance);
+            wire data_in_flushed = flush_valid & (data_in_distance >= flush_distance);
             wire data_enqueue = data_in_valid & ~data_in_flushed;
 
             // Data queue
@@ -187,6 +208,7 @@ module stb_write_pipe #(
             reg  [2:0]       data_read_pointer;
             reg              data_ready;
             wire [DEPTH-1:0] data_alive;
+            wire [DEPTH-1:0] data_slot_flushed;
             wire [DEPTH*8-1:0]  data_slot_tag;
             wire [DEPTH*2-1:0]  data_slot_bank;
             wire [DEPTH*5-1:0]  data_slot_row;
@@ -219,50 +241,6 @@ module stb_write_pipe #(
                 assign data_slot_data[slot*64 +: 64] = data;
             end
 
-            // Check the head against the allocated window and a flush in this cycle
-            wire [1:0] data_head = data_read_pointer[1:0];
-            wire       data_present = data_write_pointer != data_read_pointer;
-            wire [7:0] data_tag = data_slot_tag[data_head*8 +: 8];
-            wire [8:0] data_tag_distance = tag_distance(free_tag, data_tag);
-            wire       data_live = data_alive[data_head] & (data_tag_distance < allocated_count) & ~(flush_valid & (data_tag_distance >= flush_distance));
-
-            assign data_request[pipe] = data_present & data_live;
-            assign data_head_tag[pipe*8 +: 8] = data_tag;
-            assign data_head_bank[pipe*2 +: 2] = data_slot_bank[data_head*2 +: 2];
-            assign data_head_row[pipe*5 +: 5] = data_slot_row[data_head*5 +: 5];
-
-            // Encode both halves with the entry's byte enables
-            wire [63:0] data_head_data = data_slot_data[data_head*64 +: 64];
-            wire [7:0]  data_head_mask = entry_mask[data_tag[6:0]*8 +: 8];
-
-            stb_ecc_encode u_encode_lo (
-                .payload ({3'b000, data_head_mask[3:0], data_head_data[31:0]}),
-                .word    (data_head_word[pipe*92 +: 46])
-            );
-
-            stb_ecc_encode u_encode_hi (
-                .payload ({3'b000, data_head_mask[7:4], data_head_data[63:32]}),
-                .word    (data_head_word[pipe*92+46 +: 46])
-            );
-
-            wire       data_dequeue = data_present & (~data_live | data_grant[pipe]);
-            wire [2:0] data_count_next = data_write_pointer - data_read_pointer + {2'b00, data_enqueue} - {2'b00, data_dequeue};
-
-            // Advance the queue pointers
-            always @(posedge clk) begin
-                if (reset) begin
-                    data_write_pointer <= 3'd0;
-                    data_read_pointer <= 3'd0;
-                    data_ready <= 1'b0;
-                end else begin
-                    data_write_pointer <= data_write_pointer + {2'b00, data_enqueue};
-                    data_read_pointer <= data_read_pointer + {2'b00, data_dequeue};
-                    data_ready <= data_count_next <= (DEPTH - 2);
-                end
-            end
-
-            assign sd_ready_all[pipe] = data_ready;
-
             // Mark slots that a flush removes
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_data_alive
                 wire flushed = flush_valid & (tag_distance(free_tag, data_slot_tag[slot*8 +: 8]) >= flush_distance);
@@ -279,7 +257,110 @@ module stb_write_pipe #(
                 end
 
                 assign data_alive[slot] = alive;
+                assign data_slot_flushed[slot] = flushed;
             end
+
+            // Take the queue head, or the input register when the queue is empty
+            wire [1:0]  data_head = data_read_pointer[1:0];
+            wire        data_queue_empty = data_write_pointer == data_read_pointer;
+            wire [7:0]  data_head_tag = data_slot_tag[data_head*8 +: 8];
+            wire        data_head_live = data_alive[data_head] & ~data_slot_flushed[data_head] & (tag_distance(free_tag, data_head_tag) < allocated_count);
+            wire        data_in_live = data_enqueue & (data_in_distance < allocated_count);
+
+            wire        data_candidate_present = ~data_queue_empty | data_enqueue;
+            wire        data_candidate_live = data_queue_empty ? data_in_live : data_head_live;
+            wire [7:0]  data_candidate_tag = data_queue_empty ? data_in_tag : data_head_tag;
+            wire [1:0]  data_candidate_bank = data_queue_empty ? data_in_bank : data_slot_bank[data_head*2 +: 2];
+            wire [4:0]  data_candidate_row = data_queue_empty ? data_in_row : data_slot_row[data_head*5 +: 5];
+            wire [63:0] data_candidate_data = data_queue_empty ? data_in_data : data_slot_data[data_head*64 +: 64];
+            wire [7:0]  data_candidate_mask = entry_mask[data_candidate_tag[6:0]*8 +: 8];
+
+            // Encode both halves with the entry's byte enables
+            wire [91:0] data_candidate_word;
+
+            stb_ecc_encode u_encode_lo (
+                .payload ({3'b000, data_candidate_mask[3:0], data_candidate_data[31:0]}),
+                .word    (data_candidate_word[45:0])
+            );
+
+            stb_ecc_encode u_encode_hi (
+                .payload ({3'b000, data_candidate_mask[7:4], data_candidate_data[63:32]}),
+                .word    (data_candidate_word[91:46])
+            );
+
+            // A retained write on pipe 1 stays the head of its pipe
+            reg  [1:0]  data_issue_bank;
+            wire        data_take_retained = data_retain[pipe];
+
+            assign data_next_request[pipe] = data_take_retained | (data_candidate_present & data_candidate_live);
+            assign data_next_bank[pipe*2 +: 2] = data_take_retained ? data_issue_bank : data_candidate_bank;
+
+            wire        data_pop = ~data_take_retained & data_candidate_present;
+            wire [2:0]  data_count_next = data_write_pointer - data_read_pointer + {2'b00, data_enqueue} + {2'b00, data_take_retained};
+
+            // Advance the queue pointers
+            always @(posedge clk) begin
+                if (reset) begin
+                    data_write_pointer <= 3'd0;
+                    data_read_pointer <= 3'd0;
+                    data_ready <= 1'b0;
+                end else begin
+                    data_write_pointer <= data_write_pointer + {2'b00, data_enqueue};
+                    data_read_pointer <= data_read_pointer + {2'b00, data_pop};
+                    data_ready <= data_count_next <= (DEPTH - 2);
+                end
+            end
+
+            assign sd_ready_all[pipe] = data_ready;
+
+            // Load the issue register
+            reg  [7:0]  data_issue_tag_reg;
+            reg  [4:0]  data_issue_row_reg;
+            reg  [91:0] data_issue_word_reg;
+            reg         data_issue_valid;
+            reg         data_issue_blocked;
+            reg  [BANKS-1:0] data_issue_select_reg;
+            wire        data_issue_clock;
+
+            stb_clock_gate u_data_issue_gate (
+                .clk         (clk),
+                .enable      (~data_take_retained & (~data_queue_empty | data_in_valid)),
+                .test_enable (scan_en),
+                .gated_clk   (data_issue_clock)
+            );
+
+            always @(posedge data_issue_clock) begin
+                data_issue_tag_reg <= data_candidate_tag;
+                data_issue_bank <= data_candidate_bank;
+                data_issue_row_reg <= data_candidate_row;
+                data_issue_word_reg <= data_candidate_word;
+            end
+
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_data_select
+                always @(posedge clk) begin
+                    if (reset)
+                        data_issue_select_reg[bank] <= 1'b0;
+                    else
+                        data_issue_select_reg[bank] <= data_next_request[pipe] & (data_next_bank[pipe*2 +: 2] == bank);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    data_issue_valid <= 1'b0;
+                    data_issue_blocked <= 1'b0;
+                end else begin
+                    data_issue_valid <= data_next_request[pipe];
+                    data_issue_blocked <= (pipe == 1) & data_conflict;
+                end
+            end
+
+            // A flush in this cycle drops the issued write of a removed store
+            assign data_issue_removed[pipe] = flush_valid & ~tag_older(data_issue_tag_reg, flush_tag);
+            assign data_issue_tag[pipe*8 +: 8] = data_issue_tag_reg;
+            assign data_issue_row[pipe*5 +: 5] = data_issue_row_reg;
+            assign data_issue_word[pipe*92 +: 92] = data_issue_word_reg;
+            assign data_issue_select[pipe*BANKS +: BANKS] = data_issue_select_reg;
 
             // Physical page input register
             reg         page_in_request;
@@ -314,7 +395,8 @@ module stb_write_pipe #(
 
             wire [1:0]  page_in_bank = bank_of(page_in_tag[6:0]);
             wire [4:0]  page_in_row = row_of(page_in_tag[6:0]);
-            wire        page_in_flushed = flush_valid & (tag_distance(free_tag, page_in_tag) >= flush_distance);
+            wire [8:0]  page_in_distance = tag_distance(free_tag, page_in_tag);
+            wire        page_in_flushed = flush_valid & (page_in_distance >= flush_distance);
             wire        page_enqueue = page_in_valid & ~page_in_flushed;
 
             // Page queue
@@ -322,6 +404,7 @@ module stb_write_pipe #(
             reg  [2:0]       page_read_pointer;
             reg              page_ready;
             wire [DEPTH-1:0] page_alive;
+            wire [DEPTH-1:0] page_slot_flushed;
             wire [DEPTH*8-1:0]  page_slot_tag;
             wire [DEPTH*2-1:0]  page_slot_bank;
             wire [DEPTH*5-1:0]  page_slot_row;
@@ -354,40 +437,6 @@ module stb_write_pipe #(
                 assign page_slot_ppn[slot*44 +: 44] = ppn;
             end
 
-            wire [1:0] page_head = page_read_pointer[1:0];
-            wire       page_present = page_write_pointer != page_read_pointer;
-            wire [7:0] page_tag = page_slot_tag[page_head*8 +: 8];
-            wire [8:0] page_tag_distance = tag_distance(free_tag, page_tag);
-            wire       page_live = page_alive[page_head] & (page_tag_distance < allocated_count) & ~(flush_valid & (page_tag_distance >= flush_distance));
-
-            assign page_request[pipe] = page_present & page_live;
-            assign page_head_tag[pipe*8 +: 8] = page_tag;
-            assign page_head_bank[pipe*2 +: 2] = page_slot_bank[page_head*2 +: 2];
-            assign page_head_row[pipe*5 +: 5] = page_slot_row[page_head*5 +: 5];
-
-            // Add parity per half and fold the hash
-            wire [43:0] page_head_ppn = page_slot_ppn[page_head*44 +: 44];
-
-            assign page_head_word[pipe*46 +: 46] = {^page_head_ppn[43:22], ^page_head_ppn[21:0], page_head_ppn};
-            assign page_head_hash[pipe*10 +: 10] = page_head_ppn[9:0] ^ page_head_ppn[19:10] ^ page_head_ppn[29:20] ^ page_head_ppn[39:30] ^ {6'b000000, page_head_ppn[43:40]};
-
-            wire       page_dequeue = page_present & (~page_live | page_grant[pipe]);
-            wire [2:0] page_count_next = page_write_pointer - page_read_pointer + {2'b00, page_enqueue} - {2'b00, page_dequeue};
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    page_write_pointer <= 3'd0;
-                    page_read_pointer <= 3'd0;
-                    page_ready <= 1'b0;
-                end else begin
-                    page_write_pointer <= page_write_pointer + {2'b00, page_enqueue};
-                    page_read_pointer <= page_read_pointer + {2'b00, page_dequeue};
-                    page_ready <= page_count_next <= (DEPTH - 2);
-                end
-            end
-
-            assign spa_ready_all[pipe] = page_ready;
-
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_page_alive
                 wire flushed = flush_valid & (tag_distance(free_tag, page_slot_tag[slot*8 +: 8]) >= flush_distance);
                 wire filled = page_enqueue & (page_write_pointer[1:0] == slot);
@@ -403,33 +452,142 @@ module stb_write_pipe #(
                 end
 
                 assign page_alive[slot] = alive;
+                assign page_slot_flushed[slot] = flushed;
+            end
+
+            // Take the queue head, or the input register when the queue is empty
+            wire [1:0]  page_head = page_read_pointer[1:0];
+            wire        page_queue_empty = page_write_pointer == page_read_pointer;
+            wire [7:0]  page_head_tag = page_slot_tag[page_head*8 +: 8];
+            wire        page_head_live = page_alive[page_head] & ~page_slot_flushed[page_head] & (tag_distance(free_tag, page_head_tag) < allocated_count);
+            wire        page_in_live = page_enqueue & (page_in_distance < allocated_count);
+
+            wire        page_candidate_present = ~page_queue_empty | page_enqueue;
+            wire        page_candidate_live = page_queue_empty ? page_in_live : page_head_live;
+            wire [7:0]  page_candidate_tag = page_queue_empty ? page_in_tag : page_head_tag;
+            wire [1:0]  page_candidate_bank = page_queue_empty ? page_in_bank : page_slot_bank[page_head*2 +: 2];
+            wire [4:0]  page_candidate_row = page_queue_empty ? page_in_row : page_slot_row[page_head*5 +: 5];
+            wire [43:0] page_candidate_ppn = page_queue_empty ? page_in_ppn : page_slot_ppn[page_head*44 +: 44];
+
+            // Add parity per half and fold the hash
+            wire [45:0] page_candidate_word = {^page_candidate_ppn[43:22], ^page_candidate_ppn[21:0], page_candidate_ppn};
+            wire [9:0]  page_candidate_hash = page_candidate_ppn[9:0] ^ page_candidate_ppn[19:10] ^ page_candidate_ppn[29:20] ^ page_candidate_ppn[39:30] ^ {6'b000000, page_candidate_ppn[43:40]};
+
+            reg  [1:0]  page_issue_bank;
+            wire        page_take_retained = page_retain[pipe];
+
+            assign page_next_request[pipe] = page_take_retained | (page_candidate_present & page_candidate_live);
+            assign page_next_bank[pipe*2 +: 2] = page_take_retained ? page_issue_bank : page_candidate_bank;
+
+            wire        page_pop = ~page_take_retained & page_candidate_present;
+            wire [2:0]  page_count_next = page_write_pointer - page_read_pointer + {2'b00, page_enqueue} + {2'b00, page_take_retained};
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    page_write_pointer <= 3'd0;
+                    page_read_pointer <= 3'd0;
+                    page_ready <= 1'b0;
+                end else begin
+                    page_write_pointer <= page_write_pointer + {2'b00, page_enqueue};
+                    page_read_pointer <= page_read_pointer + {2'b00, page_pop};
+                    page_ready <= page_count_next <= (DEPTH - 2);
+                end
+            end
+
+            assign spa_ready_all[pipe] = page_ready;
+
+            // Load the issue register
+            reg  [7:0]  page_issue_tag_reg;
+            reg  [4:0]  page_issue_row_reg;
+            reg  [45:0] page_issue_word_reg;
+            reg  [9:0]  page_issue_hash_reg;
+            reg         page_issue_valid;
+            reg         page_issue_blocked;
+            reg  [BANKS-1:0] page_issue_select_reg;
+            wire        page_issue_clock;
+
+            stb_clock_gate u_page_issue_gate (
+                .clk         (clk),
+                .enable      (~page_take_retained & (~page_queue_empty | page_in_valid)),
+                .test_enable (scan_en),
+                .gated_clk   (page_issue_clock)
+            );
+
+            always @(posedge page_issue_clock) begin
+                page_issue_tag_reg <= page_candidate_tag;
+                page_issue_bank <= page_candidate_bank;
+                page_issue_row_reg <= page_candidate_row;
+                page_issue_word_reg <= page_candidate_word;
+                page_issue_hash_reg <= page_candidate_hash;
+            end
+
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_page_select
+                always @(posedge clk) begin
+                    if (reset)
+                        page_issue_select_reg[bank] <= 1'b0;
+                    else
+                        page_issue_select_reg[bank] <= page_next_request[pipe] & (page_next_bank[pipe*2 +: 2] == bank);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    page_issue_valid <= 1'b0;
+                    page_issue_blocked <= 1'b0;
+                end else begin
+                    page_issue_valid <= page_next_request[pipe];
+                    page_issue_blocked <= (pipe == 1) & page_conflict;
+                end
+            end
+
+            assign page_issue_removed[pipe] = flush_valid & ~tag_older(page_issue_tag_reg, flush_tag);
+            assign page_issue_tag[pipe*8 +: 8] = page_issue_tag_reg;
+            assign page_issue_row[pipe*5 +: 5] = page_issue_row_reg;
+            assign page_issue_word[pipe*46 +: 46] = page_issue_word_reg;
+            assign page_issue_hash[pipe*10 +: 10] = page_issue_hash_reg;
+            assign page_issue_select[pipe*BANKS +: BANKS] = page_issue_select_reg;
+
+            // Present the issued write
+            if (pipe == 0) begin : gen_first
+                assign data_present[0] = data_issue_valid & ~data_issue_removed[0];
+                assign data_retain[0] = 1'b0;
+                assign page_present[0] = page_issue_valid & ~page_issue_removed[0];
+                assign page_retain[0] = 1'b0;
+            end else begin : gen_second
+                // Pipe 1 lost its bank to pipe 0 when the write was issued.
+                // It still writes now if a flush drops pipe 0's write, and
+                // otherwise stays in its issue register for the next cycle.
+                assign data_present[1] = data_issue_valid & ~data_issue_removed[1] & (~data_issue_blocked | data_issue_removed[0]);
+                assign data_retain[1] = data_issue_valid & data_issue_blocked & ~data_issue_removed[1] & ~data_issue_removed[0];
+                assign page_present[1] = page_issue_valid & ~page_issue_removed[1] & (~page_issue_blocked | page_issue_removed[0]);
+                assign page_retain[1] = page_issue_valid & page_issue_blocked & ~page_issue_removed[1] & ~page_issue_removed[0];
             end
         end
 
-        // Steer the granted heads to their banks
+        // Steer the issue registers to their banks
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_bank_port
-            wire data_from_pipe0 = data_grant[0] & (data_head_bank[1:0] == bank);
-            wire data_from_pipe1 = data_grant[1] & (data_head_bank[3:2] == bank);
-            wire page_from_pipe0 = page_grant[0] & (page_head_bank[1:0] == bank);
-            wire page_from_pipe1 = page_grant[1] & (page_head_bank[3:2] == bank);
+            wire data_from_pipe0 = data_issue_select[bank] & data_present[0];
+            wire data_from_pipe1 = data_issue_select[BANKS + bank] & data_present[1];
+            wire page_from_pipe0 = page_issue_select[bank] & page_present[0];
+            wire page_from_pipe1 = page_issue_select[BANKS + bank] & page_present[1];
 
             assign data_write_enable[bank] = data_from_pipe0 | data_from_pipe1;
-            assign data_write_row[bank*5 +: 5] = data_from_pipe0 ? data_head_row[4:0] : data_head_row[9:5];
-            assign data_write_word[bank*92 +: 92] = data_from_pipe0 ? data_head_word[91:0] : data_head_word[183:92];
+            assign data_write_row[bank*5 +: 5] = data_from_pipe1 ? data_issue_row[9:5] : data_issue_row[4:0];
+            assign data_write_word[bank*92 +: 92] = data_from_pipe1 ? data_issue_word[183:92] : data_issue_word[91:0];
             assign page_write_enable[bank] = page_from_pipe0 | page_from_pipe1;
-            assign page_write_row[bank*5 +: 5] = page_from_pipe0 ? page_head_row[4:0] : page_head_row[9:5];
-            assign page_write_word[bank*46 +: 46] = page_from_pipe0 ? page_head_word[45:0] : page_head_word[91:46];
+            assign page_write_row[bank*5 +: 5] = page_from_pipe1 ? page_issue_row[9:5] : page_issue_row[4:0];
+            assign page_write_word[bank*46 +: 46] = page_from_pipe1 ? page_issue_word[91:46] : page_issue_word[45:0];
         end
     endgenerate
 
     // Mark entries in the cycle their macro write is presented
-    assign data_set_valid = data_grant;
-    assign data_set_index0 = data_head_tag[6:0];
-    assign data_set_index1 = data_head_tag[14:8];
-    assign page_set_valid = page_grant;
-    assign page_set_index0 = page_head_tag[6:0];
-    assign page_set_index1 = page_head_tag[14:8];
-    assign page_set_hash0 = page_head_hash[9:0];
-    assign page_set_hash1 = page_head_hash[19:10];
+    assign data_set_valid = data_present;
+    assign data_set_index0 = data_issue_tag[6:0];
+    assign data_set_index1 = data_issue_tag[14:8];
+    assign page_set_valid = page_present;
+    assign page_set_index0 = page_issue_tag[6:0];
+    assign page_set_index1 = page_issue_tag[14:8];
+    assign page_set_hash0 = page_issue_hash[9:0];
+    assign page_set_hash1 = page_issue_hash[19:10];
 
 endmodule
