@@ -1860,9 +1860,8 @@ package stb_ref_model_pkg;
         return;
       end
 
-      // Check the readies against the queues before this cycle's writes leave them
-      if (s.scan_out !== 9'd0)
-        fail("scan_out not low in functional mode");
+      // Check the readies against the queues before this cycle's writes leave them. scan_out is not judged,
+      // because a scan-stitched netlist shows the last flop of each chain there in functional mode.
       check_allocation_ports(c, s);
 
       if (!in_reset(c) || c < reset_fall + 3) begin
@@ -2083,6 +2082,10 @@ package stb_ref_model_pkg;
       end
       if (!ring_low && r == ring_rise + 2)
         ring_reset_end_ns = $realtime;
+
+      // Judge nothing before the first ring reset has reached the logic
+      if (r < 3)
+        return;
 
       // Output of this cycle
       expect_now = ring_expect[r % 4];

@@ -440,7 +440,6 @@ module stb_tb;
     sample.dr_addr = dr_addr;
     sample.dr_data = dr_data;
     sample.dr_mask = dr_mask;
-    sample.scan_out = scan_out;
   endtask
 
   // ---------------------------------------------------------------------
@@ -1227,7 +1226,7 @@ module stb_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Helpers of directed tests
+  // Directed test tasks
 
   // Allocate one store
   task automatic store_now(int page, int offset, logic [7:0] mask, logic [63:0] data, output logic [7:0] tag);
@@ -1572,12 +1571,12 @@ module stb_tb;
     run_cycles(HOLD + 8);
   endtask
 
-  // Neighbouring stores share an address in pairs, so each lookup has exactly two candidates
-  task automatic select_pairs(int start_index, int parity);
+  // Stores a distance apart share an address in pairs, so each lookup has exactly two candidates
+  task automatic select_pairs(int start_index, int distance, int shift);
     logic [7:0] first;
     int count;
     int waited;
-    $display("BENCH conflict: select of store pairs, window from entry %0d, pairs from parity %0d", start_index, parity);
+    $display("BENCH conflict: select of store pairs %0d apart, window from entry %0d", distance, start_index);
 
     // Move the pointers so that the window starts at start_index
     count = (start_index - int'(u_model.tail_now[6:0]) + u_model.entries) % u_model.entries;
@@ -1587,10 +1586,16 @@ module stb_tb;
     commit_and_drain(1000);
     run_cycles(HOLD + 8);
 
-    // Fill the buffer, two neighbouring stores to each address
+    // Fill the buffer; in each block of twice the distance, store r and store r + distance share an address.
+    // The older store of a pair takes the high bytes and the younger the low ones, because two stores
+    // selected at once show only when their fields differ.
     first = u_model.tail_now;
-    for (int index = 0; index < u_model.entries; index++)
-      queue_store({12'hc00 + 12'((index + parity) / 2), 9'h0f8}, 8'hff, random_data(), 44'h0e5_0000_0000, 1, 0, 0);
+    for (int index = 0; index < u_model.entries; index++) begin
+      int position;
+      position = index + shift;
+      queue_store({12'hc00 + 12'((position / (2 * distance)) * distance + position % distance), 9'h0f8},
+                  (position % (2 * distance) < distance) ? 8'hf0 : 8'h0f, random_data(), 44'h0e5_0000_0000, 1, 0, 0);
+    end
     waited = 0;
     while (alloc_queue.size() > 0 && waited < 8) begin
       tick();
@@ -1600,14 +1605,16 @@ module stb_tb;
     wait_written(400);
     count = tag_distance(first, u_model.tail_now, u_model.entries);
 
-    // Each pair on both pipes, with the whole buffer older or with the window ending after the store
+    // Each store's address on both pipes, with the whole buffer older and with the window ending after it
     for (int index = 0; index < count; index++) begin
       logic [7:0] tag;
       tag = tag_add(first, index, u_model.entries);
-      for (int pipe = 0; pipe < 2; pipe++)
-        queue_load(pipe, store_book[tag].vaddr, 8'hff, 44'h0e5_0000_0000,
-                   ((index + pipe) % 2 == 0) ? u_model.tail_now : tag_add(tag, 1, u_model.entries), 0, 0);
-      tick();
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int pipe = 0; pipe < 2; pipe++)
+          queue_load(pipe, store_book[tag].vaddr, chance(75) ? 8'hff : select_masks[random_below(4)], 44'h0e5_0000_0000,
+                     (turn == pipe) ? u_model.tail_now : tag_add(tag, 1, u_model.entries), 0, 0);
+        tick();
+      end
     end
     run_cycles(12);
     commit_and_drain(1000);
@@ -1707,10 +1714,11 @@ module stb_tb;
              u_model.count_retries - retries_before, u_model.count_squashes - squashes_before);
     select_sweep(u_model.entries / 2);
     select_sweep(2);
-    for (int parity = 0; parity < 2; parity++) begin
-      select_pairs(2, parity);
-      select_pairs(u_model.entries / 2, parity);
-    end
+    for (int distance = 1; distance < 8; distance++)
+      for (int shift = 0; shift < 2; shift++) begin
+        select_pairs(2, distance, shift * distance);
+        select_pairs(u_model.entries - 1, distance, shift * distance);
+      end
     drain_all(2000);
   endtask
 

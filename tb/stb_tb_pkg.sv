@@ -106,7 +106,7 @@ package stb_tb_pkg;
     return int'(tag[6:0]) < entries;
   endfunction
 
-  // Page hash and address helpers
+  // Page hash and addresses
   function automatic logic [9:0] page_hash(logic [43:0] ppn);
     return ppn[9:0] ^ ppn[19:10] ^ ppn[29:20] ^ ppn[39:30] ^ {6'b0, ppn[43:40]};
   endfunction
@@ -184,7 +184,6 @@ package stb_tb_pkg;
     logic [55:0] dr_addr;
     logic [63:0] dr_data;
     logic [7:0]  dr_mask;
-    logic [8:0]  scan_out;
   } core_sample_t;
 
   // Port values of one ring_clk cycle
