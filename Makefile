@@ -1,0 +1,129 @@
+# Rhyolite-STB build
+
+FLOW_HOME ?= /opt/orfs/flow
+ENTRIES   ?= 81
+BUILD     ?= build/stb
+VARIANT   ?= base
+RESULTS    = $(BUILD)/results/asap7/stb/$(VARIANT)
+
+# The platform sets its own list of cells to avoid, so the flow gets these from the command line.
+# DFFHQx4 has no scan twin. Synthesis maps no scan flop, because the project's own step places
+# them, and only LVT cells: RVT placed 180 ps slower (run r03), and SLVT is left to timing repair,
+# which spends the SLVT share only where a path needs it.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# CI places without the timing-driven passes of global placement. Its checks judge constraints,
+# macros, pins, chains and supplies, which those passes leave as they are, and the passes take
+# most of the placement's run time.
+ifeq ($(VARIANT),ci)
+FLOW_SETTINGS = GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
+endif
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD)) \
+	FLOW_VARIANT=$(VARIANT) \
+	ENTRIES=$(ENTRIES) $(FLOW_SETTINGS)
+
+.PHONY: all synth floorplan global-place place early check-floorplan ci-flow clean-flow
+
+all: place
+
+-include model/model.mk
+
+# Flow stages
+synth:
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" floorplan
+
+global-place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" 3_3_place_gp
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" place
+
+# Early sign-off and floorplan check on the placed design
+PLACED ?= $(RESULTS)/3_place.odb
+FLOW_VARS = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
+
+early:
+	signoff run signoff/stb.toml --early $(PLACED)
+
+check-floorplan:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
+	CHECK_DB=$(abspath $(PLACED)) bash -c '. $(FLOW_VARS) && openroad -no_init -no_splash -exit scripts/check_floorplan.tcl'
+
+# Flow to global placement with its checks, as run on every landing
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory floorplan VARIANT=ci && \
+	$(MAKE) --no-print-directory global-place VARIANT=ci && \
+	$(MAKE) --no-print-directory check-floorplan VARIANT=ci PLACED=$(BUILD)/results/asap7/stb/ci/3_3_place_gp.odb && \
+	$(MAKE) --no-print-directory early VARIANT=ci PLACED=$(BUILD)/results/asap7/stb/ci/3_3_place_gp.odb; \
+	status=$$?; \
+	echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Own check scripts on a laid-out database
+FINAL ?= $(RESULTS)/6_final.odb
+SPEF  ?=
+OPENROAD_CHECK = timeout 5400 openroad -no_init -no_splash -exit
+
+.PHONY: check-slvt check-skew check-power check-scan check-reset check-outline check-own picture ci ci-function
+
+check-slvt:
+	CHECK_DB=$(FINAL) $(OPENROAD_CHECK) scripts/slvt_share.tcl
+
+check-skew:
+	CHECK_DB=$(FINAL) CHECK_SPEF="$(SPEF)" $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+check-power:
+	CHECK_DB=$(FINAL) CHECK_SPEF="$(SPEF)" $(OPENROAD_CHECK) scripts/idle_power.tcl
+
+check-scan:
+	CHECK_DB=$(FINAL) scripts/scan_shift.sh
+
+check-reset:
+	scripts/reset_xcheck.sh
+
+check-outline:
+	CHECK_DB=$(FINAL) $(OPENROAD_CHECK) scripts/outline.tcl
+
+check-own: check-slvt check-skew check-power check-scan check-reset check-outline
+
+# Layout picture of the README, drawn from a DEF of the database
+picture:
+	mkdir -p $(BUILD)/picture
+	printf 'read_db %s\nwrite_def %s\n' $(PICTURE_DB) $(BUILD)/picture/stb.def > $(BUILD)/picture/write_def.tcl
+	openroad -no_init -no_splash -exit $(BUILD)/picture/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/stb.def doc/images/stb_placed.png
+
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+
+# Checks of every landing
+ci-function:
+	signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
+
+ci:
+	@mkdir -p build
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	$(MAKE) --no-print-directory check-reset > build/ci-reset.log 2>&1; reset_status=$$?; \
+	passed=0; failed=0; \
+	for entry in function:$$function_status flow:$$flow_status reset:$$reset_status; do \
+	  step=$${entry%%:*}; status=$${entry##*:}; \
+	  echo "=== ci: $$step (exit $$status)"; \
+	  tail -n 30 build/ci-$$step.log; \
+	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]

@@ -1,0 +1,67 @@
+# Store buffer flow settings
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = stb
+export DESIGN_NICKNAME = stb
+export PLATFORM        = asap7
+export NUM_CORES      ?= 8
+
+# Design
+export ENTRIES           ?= 81
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export VERILOG_TOP_PARAMS = ENTRIES $(ENTRIES)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/stb_func.sdc
+export STB_SDC_FILE       = $(SDC_FILE)
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Floorplan
+# The core holds the placed area of the 81-entry design at 48% and 1.4:1 (475 rows of 3,325 sites).
+export DIE_AREA  ?= 0 0 181.71 130.41
+export CORE_AREA ?= 1.08 1.08 180.63 129.33
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SCAN_CHAINS         = 8
+export SCAN_EXCLUDE        = *first_stage*
+
+# Placement
+# Routability passes stay off. On the 81-entry design they ran 15 rounds for 12 minutes without reaching their
+# target, while global routing of the placement without them had no overflow (M2 at 55%).
+export PLACE_DENSITY          = 0.58
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# Finishing
+export GDS_ALLOW_EMPTY = fakeregfile.*
