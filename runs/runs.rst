@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a flow run at the stage it reached. Slack is at SS with 5% OCV
+and 35 ps of setup uncertainty, hold at FF, both with ideal clocks and
+placement parasitics unless the stage says otherwise. Area is the
+placed design area (standard cells, taps and macros).
+
+=====  ========  ====================  ========  =========  =========  ========  ==========  ======  ===============
+Run    Entries   Stage reached         WNS ps    TNS ns     Hold ps    Overflow  DRC count   Cells   Area um2
+=====  ========  ====================  ========  =========  =========  ========  ==========  ======  ===============
+r01    96        synthesis             n/a       n/a        n/a        n/a       n/a         68,222  9,036 (cells)
+r02    96        detailed placement    +11.2     0          -0.7       n/a       n/a         70,793  11,381 (45%)
+r03    81        global route          -203.0    -188.1     -0.6       0         n/a         62,823  11,033 (49%)
+r05    81        detailed placement    -24.1     -0.046     n/a        n/a       n/a         65,263  11,057 (48.0%)
+=====  ========  ====================  ========  =========  =========  ========  ==========  ======  ===============
+
+Records: r01 (first synthesis and the entry count), r02 (placement trial
+and the scan-enable stall), r03 (81 entries with RVT and the write-pipe
+path), r05 (LVT synthesis with the write issue registers). r04 repeated
+r03 on the new outline and decided nothing. Cell counts are after
+synthesis except r02, which is after detailed placement.
