@@ -16,12 +16,10 @@ Block
 =============================== ==============================================
 Item                            Value
 =============================== ==============================================
-Outline                         Rectangle, 1.4:1, at 48% utilization. The
-                                current floorplan has a 158.76 x 113.40 um
-                                die with a 1.08 um core margin. The 81-entry
-                                synthesis points to a core of about 170 x
-                                122 um (estimate). Final at RTL freeze from
-                                the placed area.
+Outline                         Rectangle, 1.4:1, at 48% utilization: die
+                                181.71 x 130.41 um, core 179.55 x 128.25 um
+                                with a 1.08 um margin. Sized from the placed
+                                area of the 81-entry design.
 Entries                         81, in three banks
 Macros                          15 ``fakeregfile_32x46``
 Signal layers                   M1 to M7 (the block routes on M2 to M7)

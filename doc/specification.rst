@@ -452,15 +452,15 @@ Floorplan
 ---------
 
 The core is a rectangle with an aspect ratio of 1.4:1 at 48% utilization,
-about 155 x 111 um at three banks (derived under `Floorplan area`_). The
-outline is fixed from the measured area at RTL freeze. The scripts find
+179.55 x 128.25 um at 81 entries in three banks (derived under
+`Floorplan area`_). The scripts find
 macros, banks and pins by query, so three or four banks are placed without
 edits.
 
 The floorplan follows the data flow. The load addresses enter from the west,
 the store fields from the north, and the drain leaves at the south-east.
-The current floorplan uses a 158.76 x 113.40 um die with a 1.08 um margin
-to the core.
+The die is 181.71 x 130.41 um, with a 1.08 um margin (four rows) around
+the core.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +578,7 @@ synthesized alone first, and its measured cells per entry replace the 255 of
 the table. The first full synthesis then sets ``ENTRIES``. No logic is added
 to reach a size.
 
-Two syntheses have measured the size so far:
+These syntheses have measured the size:
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +593,8 @@ Two syntheses have measured the size so far:
        mapping at 1,176 ps)
      - 68,222 cells: 9,396 flip-flops, 287 clock gates, 7,152 buffers, 4,143
        inverters. Standard-cell area 9,036 um², with 1,532 um² of macros.
+   * - Full design at 81 entries, flat, LVT only (run r05)
+     - 65,263 cells, including the write-pipe issue registers.
 
 The full design is about 42% above the planned 48,000 cells before scan,
 repair and the clock tree. The sizing rule therefore points to the smallest
@@ -608,24 +610,24 @@ Floorplan area
 One macro covers 6.08 x 16.8 = 102.1 um². At an average of 0.14 um² a cell:
 
 ============================ ================= ================ ================ ================
-Item                         Plan, three banks Plan, four banks Synthesis, 96    81 entries
-                                                                entries          (estimate)
+Item                         Plan, three banks Plan, four banks Synthesis, 96    81 entries,
+                                                                entries          placed
 ============================ ================= ================ ================ ================
-Standard cells               6,720 um²         6,720 um²        9,036 um²        8,430 um²
-                             (estimate)        (estimate)       (measured)
+Standard cells               6,720 um²         6,720 um²        9,036 um²        9,501 um²
+                             (estimate)        (estimate)       (measured)       (measured)
 Macros                       15 x 102.1 =      20 x 102.1 =     15 x 102.1 =     15 x 102.1 =
                              1,532 um²         2,043 um²        1,532 um²        1,532 um²
-Total at 100%                8,252 um²         8,763 um²        10,568 um²       9,962 um²
-Core at 48%                  17,190 um²        18,256 um²       22,017 um²       20,754 um²
-Width x height at 1.4:1      155.1 x 110.8 um  159.9 x 114.2 um 175.6 x 125.4 um 170.5 x 121.8 um
+Total at 100%                8,252 um²         8,763 um²        10,568 um²       11,033 um²
+Core at 48%                  17,190 um²        18,256 um²       22,017 um²       22,985 um²
+Width x height at 1.4:1      155.1 x 110.8 um  159.9 x 114.2 um 175.6 x 125.4 um 179.55 x 128.25 um
 ============================ ================= ================ ================ ================
 
-The 81-entry estimate takes the share of 15 entries out of the entry array's
-measured area (3,883 um² for 96) and subtracts it from the full synthesis.
-The width is the square root of 1.4 times the area. The current floorplan
-still uses the planned outline. Synthesis area is before placement, so the
-placed area will differ, and the outline is fixed from the placed design at
-RTL freeze.
+The 81-entry column is the placed area of run r03 after detailed
+placement: standard cells with scan flip-flops, taps, ties and placement
+buffers. The width is the square root of 1.4 times the area, rounded to
+whole sites (3,325) and rows (475). Run r05 placed the current RTL on this
+outline at 48.0%. The clock tree and hold buffers add to the area after
+placement.
 
 Macro band heights
 ~~~~~~~~~~~~~~~~~~
@@ -634,14 +636,13 @@ The macro pins are on one side only, so a pair placed back to back has its
 two pin faces outward and needs no channel between the two halves. A pair is
 6.08 + 4 + 6.08 = 16.16 um wide and 16.8 um high. Stacked one by one with
 20 um channels, the six forward macros would need 6 x 16.8 + 5 x 20 = 200.8
-um of a 111 um edge. The bands in the current floorplan (core 111.24 um
-high) are:
+um of the 128.25 um edge. The bands in the floorplan are:
 
 =============================== ====================== ======================
 Band                            Three banks            Four banks
 =============================== ====================== ======================
-Forward copies, west            3 x 16.8 + 2 x 20 =    4 x 16.8 + 3 x 10.7 =
-                                90.4 um                99.2 um
+Forward copies, west            3 x 16.8 + 2 x 20 =    4 x 16.8 + 3 x 16.35 =
+                                90.4 um                116.25 um
 Drain copies, east, from the    16 + 3 x 16.8 + 2 x    16 + 4 x 16.8 + 3 x
 corner                          10 = 86.4 um           10 = 113.2 um
 Page macros, north, in a row    3 x 6.08 + 2 x 12 =    4 x 6.08 + 3 x 12 =
@@ -650,11 +651,10 @@ Page macros, north, in a row    3 x 6.08 + 2 x 12 =    4 x 6.08 + 3 x 12 =
 
 The forward channels are 20 um wide when the stack fits with 6 um to spare
 at the top and at the bottom, and narrower otherwise. At four banks they
-shrink to about 10.7 um in this outline. Wires from the west pins can also
+shrink to about 16.35 um in this outline. Wires from the west pins can also
 pass over the macros on M5 to M7, since the macros block only M1 to M4. The
-drain column at four banks needs 113.2 um, so the four-bank outline (114.2
-um core height) must keep its full height or the drain channels must
-narrow.
+drain column at four banks needs 113.2 um, which fits the 128.25 um core
+height.
 
 The west band is about 45 um wide: 10 um from the edge to the pair for the
 low decoders and the pin registers, 16.16 um for the pair, and about 19 um
