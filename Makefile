@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(VARIANT) \
 	ENTRIES=$(ENTRIES) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan global-place place early check-floorplan ci-flow clean-flow
+.PHONY: all synth floorplan global-place place cts route finish signoff early check-floorplan ci-flow clean-flow
 
 all: place
 
@@ -44,6 +44,15 @@ global-place: floorplan
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" route
+
+finish: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" finish
 
 # Early sign-off and floorplan check on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
@@ -127,3 +136,10 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
+
+# Full sign-off from a clean checkout: the layout to GDS, the signoff command and the own scripts
+signoff: finish
+	signoff run signoff/stb.toml -j 8; status=$$?; \
+	$(MAKE) --no-print-directory check-own; own=$$?; \
+	echo "signoff: command exit $$status, own scripts exit $$own"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
