@@ -902,6 +902,15 @@ Units
    * - ``stb_ram_32x46``
      - Macro wrapper with its port clock gates
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e0bf66e``, the first whose placement met
+timing within 2% of the period and whose clock tree and global route met
+setup (runs r05 and r06). From that commit on, an RTL change needs a reason
+from a report, a review finding or a failing test, and the run records
+name it.
+
 References
 ----------
 
