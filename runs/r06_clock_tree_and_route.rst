@@ -4,7 +4,9 @@ r06: clock tree and global route of r05
 Run r05's placement was taken through the clock tree, timing repair after
 the tree (the constraints read again with the tree built, so the port
 budgets count from the mean clock arrival), global route with its repair,
-and detailed route, at ``NUM_CORES = 8``.
+at ``NUM_CORES = 8``. Detailed routing then ran for 70 minutes and had
+reached 80% of its first iteration, with 21,744 violations open and 20 GB
+of memory, when it was stopped. Its result is not recorded.
 
 ======================================== ============== ============== ==============
 Figure                                   Placement      Clock tree     Global route
