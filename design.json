@@ -48,7 +48,8 @@
       "+test=ecc",
       "+test=reset",
       "+test=ring",
-      "+test=cases"
+      "+test=cases",
+      "+test=flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,8 +57,8 @@ set_output_delay {*}$core_clock -max 470 $drain_outputs
 set_output_delay {*}$core_clock -min 0 $drain_outputs
 
 # Ring, south edge
-set ring_inputs [get_ports {ring_in_* ring_node_id*}]
-set ring_outputs [get_ports ring_out_*]
+set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_node_id* ring_out_*}]
+set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs

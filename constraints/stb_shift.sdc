@@ -47,8 +47,8 @@ set_input_delay {*}$core_clock -max 590 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 590 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
-set ring_inputs [get_ports {ring_in_* ring_node_id*}]
-set ring_outputs [get_ports ring_out_*]
+set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_node_id* ring_out_*}]
+set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs

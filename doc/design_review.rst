@@ -158,3 +158,68 @@ files of that name in ``tests/cases``, played by run ``test=cases``.
        drain copies are placed the same way.
      - The floorplan check in CI (macro orientation, pin sides, keep-outs)
        and the placement run
+
+Second review
+-------------
+
+A second reading of the plan against the statement of work found four more
+cases. Each held for the plan as written. The first and the last needed RTL
+changes after the freeze, and the other two were already handled by the
+design but had no directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A flush that wins over an allocation in the same cycle drops a store
+       older than the flushed branch whose handshake completed, and a flush
+       naming a store still waiting in the core moves ``tail`` over an entry
+       that was never written. The drain then stops at that entry or sends a
+       stale address.
+     - High
+     - The allocations of the flush cycle are taken first. The flush then
+       removes the stores from its tag to the new ``tail``, or nothing when
+       its tag lies beyond it, and ``tail`` stays.
+     - Cases ``flush_keeps_older_allocation``, ``flush_beyond_tail`` and
+       ``flush_splits_pair``. Random flushes in every random run, about a
+       third of them beyond ``tail``. Fault 5 of the message model.
+   * - 13
+     - With younger stores already allocated, a fence that waits for an
+       empty buffer never completes, because those stores cannot commit
+       before the fence retires.
+     - High
+     - The fence waits only for the stores committed before it (its target
+       is ``commit`` when it arrives). The core flushes the younger stores
+       that it translated before a translation fence.
+     - Case ``fence_younger_waiting`` (pulse at the exact cycle while two
+       younger stores wait, then their commit and drain)
+   * - 14
+     - A write of a flushed store still waiting in a queue lands in the store
+       allocated again with the same tag, so a later load forwards stale
+       bytes or the drain sends a stale page.
+     - High
+     - A flush drops every write for a removed store that reached the ports
+       in its cycle or earlier, in the input registers, the queues and the
+       issue registers. The core sends none for a removed store afterwards.
+     - Run ``test=flush`` (stale data and page writes behind a live
+       same-bank write, the tag allocated again at once, lookups, checks and
+       the drained data and address)
+   * - 15
+     - The load, check and reorder buffer inputs have no ready, and the ring
+       input none either. A request sent in the first cycles after a reset
+       is released is lost while the logic is still in reset, and the sender
+       cannot tell, because the reset is asynchronous.
+     - High
+     - Registered readies ``ldN_ready``, ``lpaN_ready``, ``rob_ready`` and
+       ``ring_in_ready``, low until the logic behind them is out of reset.
+       The ring link gains ``ring_out_ready`` with a skid buffer in the node,
+       so a ring of such nodes holds packets instead of dropping them.
+     - Run ``test=reset`` (requests held on the pins through each reset are
+       taken exactly in the first cycle of their ready), run ``test=ring``
+       (random ``ring_out_ready`` stalls), and the four-state reset script

@@ -22,9 +22,14 @@ Cycles
    *k* + 6" is at the ports during that cycle.
 
 Transfers
-   A request with a ready transfers in a cycle in which its valid and its
-   ready are both high. The load pipes (``ldN_``, ``lpaN_``) and the reorder
-   buffer inputs (``rob_``) have no ready and take each request.
+   A request transfers in a cycle in which its valid and its ready are both
+   high. Every input interface has a registered ready: ``saN_ready``,
+   ``sdN_ready`` and ``spaN_ready`` for the store pipes, ``ldN_ready``,
+   ``lpaN_ready`` and ``rob_ready`` for the load pipes and the reorder
+   buffer, and ``ring_in_ready`` for the ring. A sender holds its request
+   while the ready is low. ``ldN_ready``, ``lpaN_ready`` and ``rob_ready``
+   are low only around a core reset (see `Clocks and resets`_), so outside
+   it every request on those ports is taken.
 
 Outputs
    All outputs leave registers and have a defined value in each cycle once
@@ -93,7 +98,7 @@ Pointer      Value in cycle *j*
 ============ ===================================================================
 ``tail``     Next tag to allocate. Counts the stores transferred on ``saN``
              in cycle *j* - 2 or earlier. A flush at the ports in cycle *t*
-             sets it to ``rob_flush_tag`` from cycle *t* + 2.
+             sets it as given in `Flush`_ from cycle *t* + 2.
 ``commit``   Oldest uncommitted store. Counts the commits at the ports in
              cycle *j* - 2 or earlier.
 ``drain``    Oldest store not yet drained. Passes a store from cycle *h* + 2,
@@ -118,13 +123,19 @@ Port           Dir   Width Description
 Each reset is synchronized into its own clock domain by two flip-flops and
 acts as a synchronous reset inside. Take cycle *R* as the first ``clk`` cycle
 after the second rising edge that samples ``rst_n`` high. The core side is
-out of reset from cycle *R*. Lookups, checks and reorder buffer inputs at the
-ports in cycle *R* are taken. Every core output is low from the third rising
+out of reset from cycle *R*. Every core output is low from the third rising
 edge after ``rst_n`` falls, except the two tag outputs, which show 0 and 1
 (the tags of the first allocation) during and after the reset. The readies
-stay low up to and including cycle *R* and can rise from cycle *R* + 1. The
-same rules hold for ``ring_rst_n`` on ``ring_clk``. What each reset does to
-traffic is given in `Resets`_.
+stay low up to and including cycle *R*. ``ldN_ready``, ``lpaN_ready`` and
+``rob_ready`` rise in cycle *R* + 1 and stay high until the next core reset;
+the store pipes' readies can rise from cycle *R* + 1. No port takes a
+request while the logic behind it is in reset, and the first request taken
+is one in the first cycle in which its ready is high. Because a sender cannot
+know cycle *R* exactly (``rst_n`` is asynchronous, and its own synchronizer
+may release a cycle apart from this one), it watches the readies. The same
+rules hold for ``ring_rst_n`` on ``ring_clk``, with ``ring_in_ready`` rising
+in ring cycle *R* + 1. What each reset does to traffic is given in
+`Resets`_.
 
 Store address
 -------------
@@ -148,7 +159,9 @@ Port           Dir   Width Description
 
 A store transferred on ``saN`` in cycle *k* receives the value of
 ``saN_tag`` in cycle *k* + 1. A store transferred in the same cycle as a
-flush is dropped, and the tag shown in the next cycle belongs to no store.
+flush is kept when its tag is older than ``rob_flush_tag`` and dropped
+otherwise (see `Flush`_); the tag shown for a dropped store belongs to no
+store.
 
 The ready is registered, so it must leave room for stores that arrive while
 it is computed. ``saN_ready`` is high in cycle *j* exactly when
@@ -219,6 +232,7 @@ Port                 Dir   Width Description
 ``rob_flush_tag``    in    8     Oldest store removed by the flush
 ``rob_fence_valid``  in    1     Fence (translation fence or ordering fence)
 ``rob_fence_done``   out   1     One-cycle pulse when the fence is complete
+``rob_ready``        out   1     Registered ready of the three inputs above
 ==================== ===== ===== =============================================
 
 Commit
@@ -231,11 +245,29 @@ take effect before a flush of the same cycle.
 Flush
 ~~~~~
 
-A flush in cycle *t* removes the stores from ``rob_flush_tag`` to the
-youngest. ``rob_flush_tag`` is not older than ``commit`` after the commits
-of cycle *t*, so a committed store cannot be removed. The flush wins
-over allocations transferred in cycle *t*, which are dropped. A store
-transferred in cycle *t* + 1 receives ``rob_flush_tag``.
+A flush in cycle *t* first takes the allocations transferred in cycle *t*,
+then removes the stores from ``rob_flush_tag`` to the youngest. Let
+*tail'* be ``tail`` after those allocations. ``rob_flush_tag`` is not older
+than ``commit`` after the commits of cycle *t*, so a committed store cannot
+be removed, and it is at most ``ENTRIES`` - 1 tags beyond *tail'*.
+
+* When *d*\ (commit, ``rob_flush_tag``) <= *d*\ (commit, *tail'*), the
+  stores in [``rob_flush_tag``, *tail'*) are removed, an allocation of cycle
+  *t* among them included, and ``tail`` is ``rob_flush_tag`` from cycle
+  *t* + 2. An allocation of cycle *t* whose tag is older than
+  ``rob_flush_tag`` is kept with its tag.
+* Otherwise ``rob_flush_tag`` is beyond *tail'*: the stores it names are
+  still waiting in the core. No store is removed, and ``tail`` is *tail'*.
+
+A store transferred in cycle *t* + 1 receives the value of ``tail`` in cycle
+*t* + 2 given above.
+
+A flush removes every write for a removed store that was at the ports in
+cycle *t* or earlier, wherever it waits: in an input register, in a queue or
+issued to its macro. You send no write for a removed store from cycle
+*t* + 1 on, so a write that carries a tag in [``rob_flush_tag``, *tail'*)
+from then on belongs to the store allocated again with that tag, and is sent
+from the cycle after that allocation.
 
 Lookups and checks at the ports in cycles *t* and *t* + 1 are answered from
 the buffer as it stood before the flush, and those from cycle *t* + 2 on
@@ -249,7 +281,9 @@ Fence
 ~~~~~
 
 A fence in cycle *t* takes as its target the value of ``commit`` after the
-commits of cycle *t*. Until ``drain`` reaches the target, the drain ignores
+commits of cycle *t*. Stores younger than the target, allocated or not, are
+not waited for, so a fence completes while younger stores wait in the
+buffer. Until ``drain`` reaches the target, the drain ignores
 the watermark, the age rule and the drain pause. ``rob_fence_done`` is then
 high for exactly one cycle, in cycle max(*t* + 2, *h* + 2), where *h* is the
 handshake (or silent retirement) of the last store before the target. A
@@ -272,6 +306,7 @@ Port                  Dir   Width Description
 ``ldN_store_tag``     in    8     Tag of the first store younger than the
                                   load, allocated or not
 ``ldN_load_id``       in    7     Load identifier, returned unchanged
+``ldN_ready``         out   1     Registered ready
 ``ldN_fwd_valid``     out   1     Response
 ``ldN_fwd_status``    out   2     0 none, 1 hit, 2 retry (3 is never sent)
 ``ldN_fwd_pending``   out   1     An older store is not allocated yet
@@ -337,6 +372,7 @@ Port                  Dir   Width Description
 ``lpaN_fwd_hit``      in    1     The lookup's status was hit
 ``lpaN_fwd_entry``    in    8     The lookup's ``fwd_entry`` (F)
 ``lpaN_load_id``      in    7     Load identifier, returned unchanged
+``lpaN_ready``        out   1     Registered ready
 ``lpaN_done``         out   1     Response
 ``lpaN_squash``       out   1     Replay the load from its lookup
 ``lpaN_done_load_id`` out   7     ``lpaN_load_id`` of the request
@@ -407,9 +443,9 @@ Port            Dir   Width Description
 A store crosses the link in a cycle in which ``dr_valid`` and ``dr_ready``
 are both high. While ``dr_valid`` is high, the payload holds until that
 handshake. After a handshake the next store can be on the link in the next
-cycle, so the link carries one store a cycle. ``dr_ready`` is the one input
-used without a register, because it loads the drain output registers
-directly.
+cycle, so the link carries one store a cycle. ``dr_ready`` is used without a
+register, because it loads the drain output registers directly. The only
+other such input is ``ring_out_ready`` (see `Ring node`_).
 
 Stores cross in tag order, each exactly once. Removed stores and stores
 retired for an error do not cross (see `Memory errors`_). The oldest
@@ -494,14 +530,26 @@ Port               Dir   Width Description
 ================== ===== ===== ===============================================
 ``ring_in_valid``  in    1     Packet arrives
 ``ring_in_data``   in    48    Packet
+``ring_in_ready``  out   1     Registered ready: the node takes the packet
 ``ring_node_id``   in    7     Node number of this instance, held constant
 ``ring_out_valid`` out   1     Packet leaves
 ``ring_out_data``  out   48    Packet
+``ring_out_ready`` in    1     The next node takes the packet (its
+                               ``ring_in_ready``; tie high where the next
+                               node has none)
 ================== ===== ===== ===============================================
 
-All ring ports are on ``ring_clk``. A packet at ``ring_in`` in ring cycle
-*r* leaves on ``ring_out`` in ring cycle *r* + 2, one packet a cycle, and
-``ring_out_valid`` is low in cycles without a packet. A read or write
+All ring ports are on ``ring_clk``. A packet crosses ``ring_in`` in a ring
+cycle in which ``ring_in_valid`` and ``ring_in_ready`` are both high, and
+crosses ``ring_out`` in one in which ``ring_out_valid`` and
+``ring_out_ready`` are both high. While ``ring_out_valid`` is high, the
+packet holds until it crosses. With ``ring_out_ready`` high, a packet that
+crosses ``ring_in`` in ring cycle *r* is on ``ring_out`` in ring cycle
+*r* + 2, one packet a cycle, and ``ring_out_valid`` is low in cycles without
+a packet. The node holds up to three packets; ``ring_in_ready`` falls when a
+held ``ring_out`` leaves it no room, and rises again once it has. A request
+is answered, and a write takes effect, once, in the cycle in which it moves
+to ``ring_out``'s register. A read or write
 request whose node field equals ``ring_node_id`` is answered in place. Every
 other packet, including responses, passes unchanged.
 
@@ -639,7 +687,8 @@ correct.
    * - Data write and page write of one store
      - Independent, the order is free
    * - Flush against allocation in the same cycle
-     - The flush wins and the allocation is dropped
+     - The allocation is taken first. It is kept when its tag is older than
+       ``rob_flush_tag`` and removed otherwise
    * - Flush against data and page writes
      - Writes for removed tags that were transferred in cycle *t* or earlier
        are dropped, queued or not. Writes for remaining stores go ahead.
@@ -681,13 +730,14 @@ ring reset does not stop core traffic.
        write is dropped and tags restart from 0.
      - No effect
    * - ``ldN``, ``lpaN``
-     - Requests during reset are dropped and responses in flight are not
-       given. Requests from cycle *R* are answered.
+     - Readies low through cycle *R*, so no request is taken; responses in
+       flight are not given. Requests from cycle *R* + 1, when the readies
+       are high, are answered.
      - No effect, but forwarding follows the reset value of the control
        register once it reaches the core
    * - ``rob_``
-     - Commits, flushes and fences during reset are ignored, and a pending
-       fence gets no pulse
+     - ``rob_ready`` low through cycle *R*, so no commit, flush or fence is
+       taken, and a pending fence gets no pulse
      - No effect
    * - ``dr_``
      - ``dr_valid`` drops without a handshake, and the store on the link is
@@ -698,9 +748,10 @@ ring reset does not stop core traffic.
      - Packets pass and are answered as usual. Registers keep their values,
        and the core side takes them again within 32 ring cycles. Until then
        it uses the reset values. Occupancy reads 0 once updated.
-     - Packets at the ports during reset are dropped and ``ring_out_valid``
-       is low. Registers return to their reset values. Core events during
-       the reset may be lost.
+     - ``ring_in_ready`` is low through ring cycle *R*, so no packet is
+       taken, and ``ring_out_valid`` is low. Packets held in the node when
+       the reset reaches it are dropped. Registers return to their reset
+       values. Core events during the reset may be lost.
 
 Requests that arrive after ``rst_n`` falls but before the reset has reached
 the logic are lost with the rest of the buffer. The L1 must discard a store
@@ -712,9 +763,14 @@ Requirements on the core
 The rules above assume that the core:
 
 * sends ``sa1_valid`` only with ``sa0_valid``,
+* holds each request while its ready is low,
 * sends one data write and one page write for each store, from the cycle
-  after its allocation,
-* commits only allocated stores and does not flush a committed one,
+  after its allocation, and none for a store once a flush has removed it,
+* commits only allocated stores, does not flush a committed one, and
+  keeps ``rob_flush_tag`` at most ``ENTRIES`` - 1 tags beyond ``tail``,
+* after a translation fence, flushes the younger stores that it translated
+  before the fence (the fence waits only for the stores committed before it,
+  since younger ones cannot commit until the fence retires),
 * keeps ``store_tag`` between ``commit`` and ``ENTRIES`` - 1 tags beyond
   ``tail``,
 * sends no lookup or check whose ``store_tag`` is beyond a flush tag in the

@@ -76,15 +76,15 @@ Deadlock       The message model must reach a state with every committed store
 Results
 -------
 
-====================  ============  =========
+====================  ============  ================
 Run                   States        Time
-====================  ============  =========
-messages              6,231,676     43 s
+====================  ============  ================
+messages              6,512,038     75 s, 4 threads
 pipeline, data        36,723,354    106 s
 pipeline, polling     5,417,252     14 s
-====================  ============  =========
+====================  ============  ================
 
-The times are on 15 threads, about three minutes in all. The data run is the
+The pipeline runs were timed on 15 threads, about three minutes in all. The data run is the
 closest to the limit (214 s with other jobs running), so a change that enlarges the pipeline model must cut
 something else. A run with HOLD = 14 also passes (33,767,842 states), and
 HOLD = 13 fails.
@@ -96,6 +96,7 @@ messages   flush keeps queued writes               write for a store that is not
 messages   entry freed while a load missed it      wrong load value
 messages   check ignores a pending allocation      load passed while an older store was unknown
 messages   drain without data written              write for a store that is not allocated
+messages   flush beyond tail moves tail                allocation out of order
 pipeline   HOLD = 8, HOLD = 13                     wrong load value
 pipeline   window from free, no squash of a hit    wrong load value
            whose store left the window

@@ -239,9 +239,26 @@ Commit, flush and fence
 -----------------------
 
 The reorder buffer commits up to three of the oldest uncommitted stores a
-cycle. A flush sets ``tail`` back to the flush tag, which is never older than
-``commit``, and wins over an allocation in the same cycle. Writes that are
-waiting for removed entries are dropped.
+cycle. A flush removes the stores from the flush tag to the youngest, after
+the allocations of its own cycle have been taken. An allocation in the flush
+cycle is kept when its tag is older than the flush tag and removed
+otherwise, and ``tail`` is set back to the flush tag. A flush tag beyond
+``tail`` after those allocations names stores that are still in the core.
+Such a flush removes nothing, and ``tail`` advances by the allocations alone.
+Writes that are waiting for removed entries are dropped.
+
+The flush tag is never older than ``commit`` and at most ``ENTRIES`` - 1
+tags beyond the new ``tail``, so its distance from ``free`` is below
+2 x ``ENTRIES`` and tells the two cases apart. The queue control compares
+that distance with the registered occupancy plus each possible allocation
+count, so only one distance is computed behind the flush input register, and
+it computes the store-address ready for both outcomes ahead of the select.
+An allocation that its own cycle's flush removes still writes its entry,
+which then lies beyond the new ``tail`` and is free. The compare therefore
+stays off the write enables of the entries. The issue registers of the write
+pipes order tags by their wrap bit, which is only right within ``ENTRIES``
+tags, so they ignore a flush tag more than ``ENTRIES`` tags beyond ``free``.
+Such a flush is always beyond the tail.
 
 A fence takes ``commit`` as its target. Until ``drain`` reaches the target,
 the drain ignores the watermark, the age rule and the drain pause, and the
@@ -249,7 +266,10 @@ fence is then answered with a one-cycle pulse. A translation fence must see
 every older store drained before it completes, as the Fursoy Slice-1 readme
 describes for its SFENCE.VMA store-queue drain (section "Microarchitecture
 Highlights"). Held entries do not delay the pulse, because they are already
-in the L1.
+in the L1. Stores younger than the target are not waited for, allocated or
+not, so the pulse can come while younger stores wait in the buffer. They
+cannot commit before the fence retires, and the core flushes those that it
+translated before the fence.
 
 Drain
 -----
@@ -298,10 +318,26 @@ injected errors.
 Ring node
 ---------
 
-The ring node sits on ``ring_clk`` and passes each packet in two ring
-cycles. It answers reads and writes addressed to its node number and keeps
-the control, watermark, counter and status registers listed in the
-interface.
+The ring node sits on ``ring_clk``. It answers reads and writes addressed to
+its node number and keeps the control, watermark, counter and status
+registers listed in the interface.
+
+Each ring link has a valid and a ready. A packet that crosses ``ring_in`` is
+captured by the input register and moves into the ``ring_out`` register in
+the next cycle, so with ``ring_out_ready`` high it passes in two ring cycles,
+one packet a cycle. ``ring_out_valid`` holds its packet until
+``ring_out_ready`` is high. A packet that cannot move on waits in a skid of
+two places, and the oldest waiting packet moves first. ``ring_in_ready`` is
+registered and high in a cycle only when the skid was empty at the end of
+the previous one. Because both the ready and the input are registered, a
+packet can still arrive in each of the two cycles after ``ring_out`` stalls,
+and the skid needs a place for each. The node therefore holds up to three
+packets with ``ring_out``.
+
+A request is answered, and a write takes effect, in the cycle in which the
+packet moves into the ``ring_out`` register, so exactly once however long it
+waits. ``ring_out_ready`` drives that move directly, without a register, for
+the same reason as ``dr_ready``.
 
 The registers live on the ring side. ``stb_handshake`` copies the control
 bits and the watermark to the core side continuously, with a toggle request
@@ -415,12 +451,19 @@ responses in flight and the queued writes are dropped, and the readies and
 ``dr_valid`` are held low. The ring node keeps its registers, and the core
 side takes the control and watermark again through the handshake.
 
-A ring reset alone returns the ring registers to their defaults and drops the
-packets in the node. Core traffic continues and picks up the default control
-and watermark through the handshake.
+A ring reset alone returns the ring registers to their defaults, drops the
+packets held in the node and holds ``ring_in_ready`` low. Core traffic
+continues and picks up the default control and watermark through the
+handshake.
 
-No port accepts a transfer while the logic behind it is in reset. The
-interface gives the exact cycles.
+No port accepts a transfer while the logic behind it is in reset, and every
+input interface has a ready that tells the sender so. ``ldN_ready``,
+``lpaN_ready`` and ``rob_ready`` share one register, which is low through
+cycle *R* and high from cycle *R* + 1 until the next core reset. The input
+registers still capture the raw ports in every cycle. A copy of the ready
+delayed by one cycle then qualifies each request behind its register, so no
+logic sits between a port and its first flip-flop. ``ring_in_ready`` does
+the same on ``ring_clk``. The interface gives the exact cycles.
 
 Scan
 ----
@@ -746,6 +789,10 @@ seen.
 * For each data and page queue, the input register holds the write of two
   cycles ago and is counted. One write a cycle can arrive in each of the two
   cycles that are not seen, so the ready needs two free places of four.
+* The load pipes and the reorder buffer inputs take a request in every
+  cycle, so their ready depends on the reset alone.
+* For the ring node, one packet a cycle can arrive in the two cycles that
+  ``ring_in_ready`` does not see, so the ready needs both skid places free.
 
 IR drop
 ~~~~~~~
@@ -853,6 +900,11 @@ written. Each counterexample is a testbench case whose name starts with
   crossed the link. The L1 may show the last of them up to 4 cycles later,
   and held entries cover loads in that time.
 
+The message model also lets the core flush the stores after an allocation
+that has not reached the buffer yet. Such a flush tag is beyond ``tail``, and
+the model checks that it removes nothing. Setting ``tail`` to it instead, as
+the RTL at the freeze did, makes the late allocation arrive out of order.
+
 The pipeline model lets a flush reach ``tail`` before a lookup of the next
 cycle compares. The RTL instead takes each window from the pointers of the
 request's own cycle, so the interface forbids a ``store_tag`` beyond the
@@ -910,6 +962,33 @@ timing within 2% of the period and whose clock tree and global route met
 setup (runs r05 and r06). From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, and the run records
 name it.
+
+These changes were made after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason
+   * - Flush against allocation (``stb_queue_control``, ``stb_write_pipe``)
+     - A flush in the cycle of an allocation dropped the allocation and set
+       ``tail`` to the flush tag, even when that tag was beyond ``tail``. A
+       store older than the flushed branch, transferred in the flush cycle
+       or still waiting in the core, was then lost, and ``tail`` passed
+       entries that were never written. The allocations are now taken
+       first, and a flush tag beyond the new ``tail`` removes nothing.
+   * - ``ldN_ready``, ``lpaN_ready`` and ``rob_ready`` (``stb``,
+       ``stb_queue_control``, ``stb_lookup_pipe``, ``stb_check_pipe``)
+     - These ports had no ready and took every request from cycle *R* on.
+       A sender cannot know cycle *R* exactly, because ``rst_n`` is
+       asynchronous and its own synchronizer may release a cycle apart, so
+       it could not tell which of its requests were taken.
+   * - Ring flow control, ``ring_in_ready`` and ``ring_out_ready``
+       (``stb``, ``stb_ring_node``)
+     - A packet sent to a node in ring reset was lost, and a node could not
+       hold a packet for a neighbour that was not ready. Every input
+       interface now has a ready, the ring included.
 
 References
 ----------

@@ -16,6 +16,7 @@ model-faults:
 	$(MODEL_RUN) messages_free_early model/stb_messages.m fail $(MODEL_BUILD) 's/  FAULT: 0;/  FAULT: 2;/'
 	$(MODEL_RUN) messages_no_pending_squash model/stb_messages.m fail $(MODEL_BUILD) 's/  FAULT: 0;/  FAULT: 3;/'
 	$(MODEL_RUN) messages_drain_without_data model/stb_messages.m fail $(MODEL_BUILD) 's/  FAULT: 0;/  FAULT: 4;/'
+	$(MODEL_RUN) messages_flush_beyond_moves_tail model/stb_messages.m fail $(MODEL_BUILD) 's/  FAULT: 0;/  FAULT: 5;/'
 	$(MODEL_RUN) pipeline_hold_8 model/stb_pipeline.m fail $(MODEL_BUILD) 's/  HOLD: 16;/  HOLD: 8;/'
 	$(MODEL_RUN) pipeline_hold_13 model/stb_pipeline.m fail $(MODEL_BUILD) 's/  HOLD: 16;/  HOLD: 13;/'
 	$(MODEL_RUN) pipeline_window_from_free model/stb_pipeline.m fail $(MODEL_BUILD) 's/  FAULT: 0;/  FAULT: 1;/'

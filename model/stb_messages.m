@@ -11,7 +11,8 @@ const
 
   -- Broken rule to check against: 0 is the design, make model-faults sets the others.
   -- 1 keeps queued writes at a flush, 2 frees an entry that a live load missed,
-  -- 3 lets a check pass while an older store is not allocated, 4 drains without data.
+  -- 3 lets a check pass while an older store is not allocated, 4 drains without data,
+  -- 5 moves the tail to a flush tag beyond it.
   FAULT: 0;
 
 type
@@ -94,6 +95,7 @@ var
 
   -- channels, undefined when empty
   control: Control;
+  delayed_allocation: Control;
   queue: array [Slot] of Write;
   lookup_request: boolean;
   lookup_response: LookupResponse;
@@ -229,25 +231,29 @@ begin
     commit_tag := next(commit_tag);
 
   case Flush:
-    if !within(control.tag, commit_tag, tail_tag) then
-      error "flush of a committed or unallocated store";
-    endif;
-    t := control.tag;
-    while t != tail_tag do
-      undefine entry[index(t)];
-      entry[index(t)].state := Free;
-      t := next(t);
-    endwhile;
-    if FAULT != 1 then
-      for s: Slot do
-        if !isundefined(queue[s].kind) then
-          if within(queue[s].tag, control.tag, tail_tag) then
-            undefine queue[s];
+    -- A tag at or up to ENTRIES - 1 beyond the tail names stores still in the core, and nothing is removed
+    if within(control.tag, commit_tag, tail_tag) then
+      t := control.tag;
+      while t != tail_tag do
+        undefine entry[index(t)];
+        entry[index(t)].state := Free;
+        t := next(t);
+      endwhile;
+      if FAULT != 1 then
+        for s: Slot do
+          if !isundefined(queue[s].kind) then
+            if within(queue[s].tag, control.tag, tail_tag) then
+              undefine queue[s];
+            endif;
           endif;
-        endif;
-      endfor;
+        endfor;
+      endif;
+      tail_tag := control.tag;
+    elsif distance(tail_tag, control.tag) >= ENTRIES then
+      error "flush of a committed store or too far beyond the tail";
+    elsif FAULT = 5 then
+      tail_tag := control.tag;
     endif;
-    tail_tag := control.tag;
 
   case Fence:
     fence_pending := true;
@@ -259,9 +265,10 @@ end;
 
 -- Core: allocation, data, page, commit, flush, fence
 
-ruleset v: Vpage do
+-- A delayed allocation has its tag in the core but reaches the buffer later
+ruleset v: Vpage; later: boolean do
   rule "core allocates"
-    distance(free_tag, core_tail) < ENTRIES & stores_left > 0
+    distance(free_tag, core_tail) < ENTRIES & stores_left > 0 & isundefined(delayed_allocation.kind)
     & (isundefined(load.pending_vpage) | next(core_tail) != load.store_tag | load.pending_vpage = v)
   ==>
   begin
@@ -278,13 +285,35 @@ ruleset v: Vpage do
       endif;
     endif;
     core_tail := next(core_tail);
-    take_control();
+    if later then
+      delayed_allocation := control;
+      undefine control;
+    else
+      take_control();
+    endif;
   end;
 endruleset;
 
+rule "core sends delayed allocation"
+  !isundefined(delayed_allocation.kind)
+==>
+begin
+  control := delayed_allocation;
+  undefine delayed_allocation;
+  take_control();
+end;
+
+function held_in_core(i: Index): boolean;
+begin
+  if isundefined(delayed_allocation.kind) then
+    return false;
+  endif;
+  return index(delayed_allocation.tag) = i;
+end;
+
 ruleset i: Index; s: Slot; x: Value do
   rule "core sends data"
-    isundefined(queue[s].kind) & !isundefined(sent[i].data) & !sent[i].data
+    isundefined(queue[s].kind) & !isundefined(sent[i].data) & !sent[i].data & !held_in_core(i)
   ==>
   var t: Tag;
   begin
@@ -299,7 +328,7 @@ endruleset;
 
 ruleset i: Index; s: Slot do
   rule "core sends page"
-    isundefined(queue[s].kind) & !isundefined(sent[i].page) & !sent[i].page
+    isundefined(queue[s].kind) & !isundefined(sent[i].page) & !sent[i].page & !held_in_core(i)
   ==>
   var t: Tag;
   begin
@@ -313,7 +342,7 @@ ruleset i: Index; s: Slot do
 endruleset;
 
 rule "core commits"
-  core_commit != core_tail
+  core_commit != core_tail & !held_in_core(index(core_commit))
   & sent[index(core_commit)].data & sent[index(core_commit)].page
   & (load.phase = Idle | load.killed | load.store_tag != core_commit)
 ==>
@@ -327,7 +356,7 @@ end;
 
 ruleset f: Tag do
   rule "core flushes"
-    within(f, core_commit, core_tail)
+    within(f, core_commit, core_tail) & isundefined(delayed_allocation.kind)
   ==>
   var t: Tag;
   begin
@@ -346,6 +375,16 @@ ruleset f: Tag do
   end;
 endruleset;
 
+-- Flush the stores after a delayed allocation before the buffer has taken it
+rule "core flushes beyond the tail"
+  !isundefined(delayed_allocation.kind)
+==>
+begin
+  control.kind := Flush;
+  control.tag := core_tail;
+  take_control();
+end;
+
 -- Send one fence at a time; its owed count is the number of committed stores not yet across the link
 rule "core fences"
   !fence_waiting
@@ -363,6 +402,7 @@ end;
 ruleset v: Vpage; pending: boolean; pv: Vpage do
   rule "core sends lookup"
     load.phase = Idle & isundefined(lookup_request) & isundefined(lookup_response.status)
+    & isundefined(delayed_allocation.kind)
     & isundefined(check_request) & isundefined(check_response)
     & (pending | pv = V0)
   ==>
@@ -652,6 +692,7 @@ begin
   stores_left := STORES;
 
   undefine control;
+  undefine delayed_allocation;
   undefine queue;
   undefine lookup_request;
   undefine lookup_response;

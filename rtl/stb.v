@@ -17,6 +17,7 @@ module stb #(
     input  wire [7:0]   ld0_mask,
     input  wire [7:0]   ld0_store_tag,
     input  wire [6:0]   ld0_load_id,
+    output wire         ld0_ready,
     output wire         ld0_fwd_valid,
     output wire [1:0]   ld0_fwd_status,
     output wire         ld0_fwd_pending,
@@ -29,6 +30,7 @@ module stb #(
     input  wire [7:0]   ld1_mask,
     input  wire [7:0]   ld1_store_tag,
     input  wire [6:0]   ld1_load_id,
+    output wire         ld1_ready,
     output wire         ld1_fwd_valid,
     output wire [1:0]   ld1_fwd_status,
     output wire         ld1_fwd_pending,
@@ -44,6 +46,7 @@ module stb #(
     input  wire         lpa0_fwd_hit,
     input  wire [7:0]   lpa0_fwd_entry,
     input  wire [6:0]   lpa0_load_id,
+    output wire         lpa0_ready,
     output wire         lpa0_done,
     output wire         lpa0_squash,
     output wire [6:0]   lpa0_done_load_id,
@@ -56,6 +59,7 @@ module stb #(
     input  wire         lpa1_fwd_hit,
     input  wire [7:0]   lpa1_fwd_entry,
     input  wire [6:0]   lpa1_load_id,
+    output wire         lpa1_ready,
     output wire         lpa1_done,
     output wire         lpa1_squash,
     output wire [6:0]   lpa1_done_load_id,
@@ -97,6 +101,7 @@ module stb #(
     input  wire [7:0]   rob_flush_tag,
     input  wire         rob_fence_valid,
     output wire         rob_fence_done,
+    output wire         rob_ready,
 
     output wire         dr_valid,
     output wire [55:0]  dr_addr,
@@ -106,9 +111,11 @@ module stb #(
 
     input  wire         ring_in_valid,
     input  wire [47:0]  ring_in_data,
+    output wire         ring_in_ready,
     input  wire [6:0]   ring_node_id,
     output wire         ring_out_valid,
-    output wire [47:0]  ring_out_data
+    output wire [47:0]  ring_out_data,
+    input  wire         ring_out_ready
 );
 
     localparam BANKS = (ENTRIES > 96) ? 4 : 3;
@@ -151,6 +158,14 @@ module stb #(
     wire [7:0]  flush_tag;
     wire        drain_open;
     wire [6:0]  occupancy;
+    wire        core_ready;
+
+    // Share one ready register among the load and reorder buffer ports
+    assign ld0_ready = core_ready;
+    assign ld1_ready = core_ready;
+    assign lpa0_ready = core_ready;
+    assign lpa1_ready = core_ready;
+    assign rob_ready = core_ready;
 
     // Configuration and events
     wire        cfg_forward_disable;
@@ -270,6 +285,7 @@ module stb #(
         .rob_flush_tag    (rob_flush_tag),
         .rob_fence_valid  (rob_fence_valid),
         .rob_fence_done   (rob_fence_done),
+        .core_ready       (core_ready),
         .drain_issue      (drain_issue),
         .drain_issue_tag  (drain_issue_tag),
         .drain_retire     (drain_retire),
@@ -409,6 +425,7 @@ module stb #(
         .clk                     (clk),
         .reset                   (reset),
         .scan_en                 (scan_en),
+        .core_ready              (core_ready),
         .cfg_forward_disable     (cfg_forward_disable),
         .cfg_ecc_correct_disable (cfg_ecc_correct_disable),
         .ld0_valid               (ld0_valid),
@@ -473,6 +490,7 @@ module stb #(
         .clk                      (clk),
         .reset                    (reset),
         .scan_en                  (scan_en),
+        .core_ready               (core_ready),
         .lpa0_valid               (lpa0_valid),
         .lpa0_ppn                 (lpa0_ppn),
         .lpa0_vaddr               (lpa0_vaddr),
@@ -642,8 +660,10 @@ module stb #(
         .ring_node_id                     (ring_node_id),
         .ring_in_valid                    (ring_in_valid),
         .ring_in_data                     (ring_in_data),
+        .ring_in_ready                    (ring_in_ready),
         .ring_out_valid                   (ring_out_valid),
         .ring_out_data                    (ring_out_data),
+        .ring_out_ready                   (ring_out_ready),
         .ring_forward_disable             (ring_forward_disable),
         .ring_drain_pause                 (ring_drain_pause),
         .ring_ecc_correct_disable         (ring_ecc_correct_disable),

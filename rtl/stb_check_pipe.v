@@ -7,6 +7,7 @@ module stb_check_pipe #(
     input  wire                 clk,
     input  wire                 reset,
     input  wire                 scan_en,
+    input  wire                 core_ready,
 
     input  wire                 lpa0_valid,
     input  wire [43:0]          lpa0_ppn,
@@ -162,12 +163,22 @@ wire [1:0] response_squash;
 wire [13:0] response_load_id;
 wire [1:0] parity_event;
 
+// Copy the port ready one cycle later, to qualify the input registers
+reg ready_delayed;
+
+always @(posedge clk) begin
+    if (reset)
+        ready_delayed <= 1'b0;
+    else
+        ready_delayed <= core_ready;
+end
+
 genvar n;
 generate
     for (n = 0; n < 2; n = n + 1) begin : gen_pipe
 
         // Register the request in cycle 0
-        reg s0_valid;
+        reg s0_request;
         reg [43:0] s0_ppn;
         reg [8:0] s0_offset;
         reg [7:0] s0_mask;
@@ -178,8 +189,11 @@ generate
         wire stage0_clk;
 
         always @(posedge clk) begin
-            s0_valid <= lpa_valid[n] & ~reset;
+            s0_request <= lpa_valid[n] & ~reset;
         end
+
+        // Take the request only if its ready was high at the ports
+        wire s0_valid = s0_request & ready_delayed;
 
         stb_clock_gate u_stage0_gate (
             .clk         (clk),

@@ -7,6 +7,7 @@ module stb_lookup_pipe #(
     input  wire                 clk,
     input  wire                 reset,
     input  wire                 scan_en,
+    input  wire                 core_ready,
     input  wire                 cfg_forward_disable,
     input  wire                 cfg_ecc_correct_disable,
 
@@ -228,6 +229,16 @@ wire [13:0] block_index;
 wire [1:0] event_corrected;
 wire [1:0] event_uncorrectable;
 
+// Copy the port ready one cycle later, to qualify the input registers
+reg ready_delayed;
+
+always @(posedge clk) begin
+    if (reset)
+        ready_delayed <= 1'b0;
+    else
+        ready_delayed <= core_ready;
+end
+
 genvar n;
 genvar q;
 generate
@@ -237,13 +248,16 @@ generate
         integer entry_row;
 
         // Register the request in cycle 0
-        reg s0_valid;
+        reg s0_request;
         reg [6:0] s0_load_id;
         wire stage0_clk;
 
         always @(posedge clk) begin
-            s0_valid <= ld_valid[n] & ~reset;
+            s0_request <= ld_valid[n] & ~reset;
         end
+
+        // Take the request only if its ready was high at the ports
+        wire s0_valid = s0_request & ready_delayed;
 
         stb_clock_gate u_stage0_gate (
             .clk         (clk),

@@ -23,6 +23,7 @@ module stb_queue_control #(
     input  wire [7:0]  rob_flush_tag,
     input  wire        rob_fence_valid,
     output wire        rob_fence_done,
+    output wire        core_ready,
 
     input  wire        drain_issue,
     input  wire [7:0]  drain_issue_tag,
@@ -129,9 +130,13 @@ module stb_queue_control #(
 
     // Reorder buffer input registers
     reg  [1:0] commit_in_count;
-    reg        flush_in_valid;
+    reg        flush_in_request;
     reg  [7:0] flush_in_tag;
-    reg        fence_in_valid;
+    reg        fence_in_request;
+
+    // Ready of the load and reorder buffer ports, and its copy one cycle later
+    reg        core_ready_reg;
+    reg        core_ready_delayed;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -139,17 +144,21 @@ module stb_queue_control #(
             alloc_in_request1 <= 1'b0;
             alloc_in_ready <= 1'b0;
             commit_in_count <= 2'd0;
-            flush_in_valid <= 1'b0;
+            flush_in_request <= 1'b0;
             flush_in_tag <= 8'd0;
-            fence_in_valid <= 1'b0;
+            fence_in_request <= 1'b0;
+            core_ready_reg <= 1'b0;
+            core_ready_delayed <= 1'b0;
         end else begin
             alloc_in_request0 <= sa0_valid;
             alloc_in_request1 <= sa1_valid;
             alloc_in_ready <= sa0_ready_reg;
             commit_in_count <= rob_commit_count;
-            flush_in_valid <= rob_flush_valid;
+            flush_in_request <= rob_flush_valid;
             flush_in_tag <= rob_flush_tag;
-            fence_in_valid <= rob_fence_valid;
+            fence_in_request <= rob_fence_valid;
+            core_ready_reg <= 1'b1;
+            core_ready_delayed <= core_ready_reg;
         end
     end
 
@@ -159,15 +168,38 @@ module stb_queue_control #(
     reg  [7:0] drain_reg;
     reg  [7:0] commit_reg;
     reg  [7:0] tail_reg;
+    reg  [6:0] occupancy_reg;
+
+    // Take reorder buffer requests only where rob_ready was high
+    wire [1:0] commit_count = core_ready_delayed ? commit_in_count : 2'd0;
+    wire       flush_in_valid = flush_in_request & core_ready_delayed;
+    wire       fence_in_valid = fence_in_request & core_ready_delayed;
 
     // A store on sa1 alone breaks the port rule and is not taken.
     wire       alloc_in_valid0 = alloc_in_request0 & alloc_in_ready;
     wire       alloc_in_valid1 = alloc_in_request1 & alloc_in_request0 & alloc_in_ready;
+    wire [1:0] alloc_in_count = {1'b0, alloc_in_valid0} + {1'b0, alloc_in_valid1};
     wire [7:0] tail_add_one = tag_add(tail_reg, 2'd1);
 
-    // Allocate at the tail unless a flush is applied in the same cycle
-    assign alloc_valid[0] = alloc_in_valid0 & ~flush_in_valid;
-    assign alloc_valid[1] = alloc_in_valid1 & ~flush_in_valid;
+    // Place the flush tag against the tail. occupancy_reg holds the distance
+    // from free to tail, so only the flush tag's distance is computed here,
+    // and each allocation count has its own compare ahead of the late select.
+    wire [8:0] flush_distance = tag_distance(free_reg, flush_in_tag);
+    wire [8:0] tail_distance = {2'b00, occupancy_reg};
+    wire       flush_after_tail = flush_distance > tail_distance;
+    wire       flush_after_second = flush_distance > tail_distance + 9'd1;
+    wire       flush_within_pair = flush_distance <= tail_distance + 9'd2;
+
+    // Apply the flush unless its tag is beyond the tail after allocation
+    wire       flush_reach = alloc_in_valid1 ? flush_within_pair :
+                             alloc_in_valid0 ? ~flush_after_second : ~flush_after_tail;
+    wire       flush_apply = flush_in_valid & flush_reach;
+
+    // Write the entry of every allocation, even one that this cycle's flush
+    // removes. Such an entry lies beyond the new tail and stays free, and
+    // the flush compare is kept off the write enables of every entry.
+    assign alloc_valid[0] = alloc_in_valid0;
+    assign alloc_valid[1] = alloc_in_valid1;
     assign alloc_index0 = tail_reg[6:0];
     assign alloc_index1 = tail_add_one[6:0];
     assign alloc_offset0 = alloc_in_vaddr0[11:3];
@@ -177,9 +209,9 @@ module stb_queue_control #(
     assign alloc_mask0 = alloc_in_mask0;
     assign alloc_mask1 = alloc_in_mask1;
 
-    wire [1:0] alloc_count = {1'b0, alloc_valid[0]} + {1'b0, alloc_valid[1]};
-    wire [7:0] tail_next = flush_in_valid ? flush_in_tag : tag_add(tail_reg, alloc_count);
-    wire [7:0] commit_next = tag_add(commit_reg, commit_in_count);
+    wire [7:0] tail_grown = tag_add(tail_reg, alloc_in_count);
+    wire [7:0] tail_next = flush_apply ? flush_in_tag : tail_grown;
+    wire [7:0] commit_next = tag_add(commit_reg, commit_count);
     wire [7:0] drain_next = tag_add(drain_reg, {1'b0, drain_retire});
 
     // Delay drain retirements to the visible and free pointers
@@ -202,7 +234,11 @@ module stb_queue_control #(
 
     wire [7:0] visible_next = tag_add(visible_reg, {1'b0, retire_line[VISIBLE_DELAY-2]});
     wire [7:0] free_next = tag_add(free_reg, {1'b0, retire_line[HOLD-2]});
-    wire [8:0] allocated_next = tag_distance(free_next, tail_next);
+
+    // Count both outcomes of the flush, then select
+    wire [8:0] allocated_grown = tag_distance(free_next, tail_grown);
+    wire [8:0] allocated_flushed = tag_distance(free_next, flush_in_tag);
+    wire [8:0] allocated_next = flush_apply ? allocated_flushed : allocated_grown;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -221,8 +257,11 @@ module stb_queue_control #(
     end
 
     // Keep four entries for the pairs of the two cycles that ready cannot see yet
-    wire sa_ready_next = allocated_next <= (ENTRIES - MIN_FREE);
-    reg  [6:0] occupancy_reg;
+    wire sa_ready_grown = allocated_grown <= (ENTRIES - MIN_FREE);
+    wire sa_ready_flushed = allocated_flushed <= (ENTRIES - MIN_FREE);
+    wire sa_ready_next = flush_apply ? sa_ready_flushed : sa_ready_grown;
+    wire [7:0] tag_after_grown = tag_add(tail_reg, alloc_in_count + 2'd1);
+    wire [7:0] tag_after_flush = tag_add(flush_in_tag, 2'd1);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -235,7 +274,7 @@ module stb_queue_control #(
             sa0_ready_reg <= sa_ready_next;
             sa1_ready_reg <= sa_ready_next;
             sa0_tag_reg <= tail_next;
-            sa1_tag_reg <= tag_add(tail_next, 2'd1);
+            sa1_tag_reg <= flush_apply ? tag_after_flush : tag_after_grown;
             occupancy_reg <= allocated_next[6:0];
         end
     end
@@ -315,6 +354,7 @@ module stb_queue_control #(
     assign sa0_tag = sa0_tag_reg;
     assign sa1_tag = sa1_tag_reg;
     assign rob_fence_done = fence_done_reg;
+    assign core_ready = core_ready_reg;
     assign free_tag = free_reg;
     assign visible_tag = visible_reg;
     assign drain_tag = drain_reg;

@@ -8,8 +8,10 @@ module stb_ring_node #(
     input  wire [6:0]  ring_node_id,
     input  wire        ring_in_valid,
     input  wire [47:0] ring_in_data,
+    output reg         ring_in_ready,
     output reg         ring_out_valid,
     output reg  [47:0] ring_out_data,
+    input  wire        ring_out_ready,
 
     output reg         ring_forward_disable,
     output reg         ring_drain_pause,
@@ -39,8 +41,12 @@ function [15:0] add_saturated;
     end
 endfunction
 
-reg         packet_valid;
-reg  [47:0] packet;
+reg         in_request;
+reg         in_ready_delayed;
+reg  [47:0] in_packet;
+reg  [1:0]  skid_count;
+reg  [47:0] skid_first;
+reg  [47:0] skid_second;
 reg  [6:0]  node_id;
 reg  [15:0] forward_corrected;
 reg  [15:0] forward_uncorrectable;
@@ -77,21 +83,34 @@ reg  [31:0] register_value;
 // Register the packet and the node id
 always @(posedge ring_clk) begin
     if (ring_reset) begin
-        packet_valid <= 1'b0;
+        in_request <= 1'b0;
+        in_ready_delayed <= 1'b0;
     end else begin
-        packet_valid <= ring_in_valid;
+        in_request <= ring_in_valid;
+        in_ready_delayed <= ring_in_ready;
     end
-    packet <= ring_in_data;
+    in_packet <= ring_in_data;
     node_id <= ring_node_id;
 end
+
+// Take the packet only if ring_in_ready was high at the ports
+wire        in_valid = in_request & in_ready_delayed;
+
+// Move the oldest held packet on whenever ring_out is free. ring_out_ready
+// is used without a register of its own, because a registered ready would
+// send a packet twice or halve the rate.
+wire        out_free = ~ring_out_valid | ring_out_ready;
+wire        head_valid = (skid_count != 2'd0) | in_valid;
+wire [47:0] packet = (skid_count != 2'd0) ? skid_first : in_packet;
+wire        move = head_valid & out_free;
 
 // Decode request
 assign kind = packet[47:46];
 assign target = packet[45:39];
 assign index = packet[35:32];
 assign write_data = packet[6:0];
-assign addressed = packet_valid & ~kind[1] & (target == node_id);
-assign write_request = addressed & kind[0];
+assign addressed = ~kind[1] & (target == node_id);
+assign write_request = move & addressed & kind[0];
 
 // Clamp watermark to 1..ENTRIES
 assign watermark_written = (write_data[6:0] == 7'd0) ? 7'd1 :
@@ -159,15 +178,47 @@ always @(posedge ring_clk) begin
     end
 end
 
+// Hold the packets that cannot move on. The ready is registered, so a
+// packet can still arrive in each of the two cycles after ring_out stalls,
+// and the skid has a place for each.
+wire [1:0]  held_count = skid_count + {1'b0, in_valid} - {1'b0, move};
+
+always @(posedge ring_clk) begin
+    if (ring_reset)
+        skid_count <= 2'd0;
+    else
+        skid_count <= held_count;
+end
+
+always @(posedge ring_clk) begin
+    if (move & (skid_count == 2'd2))
+        skid_first <= skid_second;
+    else if (move & (skid_count == 2'd1))
+        skid_first <= in_packet;
+    else if (~move & (skid_count == 2'd0))
+        skid_first <= in_packet;
+
+    if ((move & (skid_count == 2'd2)) | (~move & (skid_count == 2'd1)))
+        skid_second <= in_packet;
+end
+
+// Open ring_in only while the skid is empty
+always @(posedge ring_clk) begin
+    if (ring_reset)
+        ring_in_ready <= 1'b0;
+    else
+        ring_in_ready <= held_count == 2'd0;
+end
+
 // Answer or pass the packet
 always @(posedge ring_clk) begin
-    if (ring_reset | ~packet_valid) begin
+    if (ring_reset | (out_free & ~head_valid)) begin
         ring_out_valid <= 1'b0;
         ring_out_data <= 48'd0;
-    end else if (addressed) begin
+    end else if (move & addressed) begin
         ring_out_valid <= 1'b1;
         ring_out_data <= {1'b1, kind[0], target, 3'b000, index, register_value};
-    end else begin
+    end else if (move) begin
         ring_out_valid <= 1'b1;
         ring_out_data <= packet;
     end

@@ -114,6 +114,11 @@ module stb_write_pipe #(
     wire [8:0] allocated_count = tag_distance(free_tag, tail_tag);
     wire [8:0] flush_distance = tag_distance(free_tag, flush_tag);
 
+    // A flush tag may lie up to ENTRIES - 1 tags beyond the tail, where the
+    // short tag order of the issue registers is wrong. A flush more than
+    // ENTRIES tags beyond free removes nothing, so they ignore it.
+    wire       flush_near = (flush_tag == free_tag) | tag_older(free_tag, flush_tag);
+
     // Group the port signals by pipe
     wire [1:0]   sd_valid = {sd1_valid, sd0_valid};
     wire [15:0]  sd_tag = {sd1_tag, sd0_tag};
@@ -356,7 +361,7 @@ module stb_write_pipe #(
             end
 
             // A flush in this cycle drops the issued write of a removed store
-            assign data_issue_removed[pipe] = flush_valid & ~tag_older(data_issue_tag_reg, flush_tag);
+            assign data_issue_removed[pipe] = flush_valid & flush_near & ~tag_older(data_issue_tag_reg, flush_tag);
             assign data_issue_tag[pipe*8 +: 8] = data_issue_tag_reg;
             assign data_issue_row[pipe*5 +: 5] = data_issue_row_reg;
             assign data_issue_word[pipe*92 +: 92] = data_issue_word_reg;
@@ -540,7 +545,7 @@ module stb_write_pipe #(
                 end
             end
 
-            assign page_issue_removed[pipe] = flush_valid & ~tag_older(page_issue_tag_reg, flush_tag);
+            assign page_issue_removed[pipe] = flush_valid & flush_near & ~tag_older(page_issue_tag_reg, flush_tag);
             assign page_issue_tag[pipe*8 +: 8] = page_issue_tag_reg;
             assign page_issue_row[pipe*5 +: 5] = page_issue_row_reg;
             assign page_issue_word[pipe*46 +: 46] = page_issue_word_reg;

@@ -30,7 +30,8 @@ module reset_xcheck_tb;
   wire sa0_ready, sa1_ready;
   wire [7:0] sa0_tag, sa1_tag;
   wire spa0_ready, spa1_ready, sd0_ready, sd1_ready;
-  wire rob_fence_done;
+  wire rob_fence_done, rob_ready;
+  wire ld0_ready, ld1_ready, lpa0_ready, lpa1_ready, ring_in_ready;
   wire dr_valid;
   wire [55:0] dr_addr;
   wire [63:0] dr_data;
@@ -42,17 +43,17 @@ module reset_xcheck_tb;
   stb dut (
     .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
     .scan_en(1'b0), .scan_in(9'd0), .scan_out(scan_out),
-    .ld0_valid(1'b0), .ld0_vaddr(21'd0), .ld0_mask(8'd0), .ld0_store_tag(8'd0), .ld0_load_id(7'd0),
+    .ld0_valid(1'b0), .ld0_vaddr(21'd0), .ld0_mask(8'd0), .ld0_store_tag(8'd0), .ld0_load_id(7'd0), .ld0_ready(ld0_ready),
     .ld0_fwd_valid(ld0_fwd_valid), .ld0_fwd_status(ld0_fwd_status), .ld0_fwd_pending(ld0_fwd_pending),
     .ld0_fwd_data(ld0_fwd_data), .ld0_fwd_entry(ld0_fwd_entry), .ld0_fwd_load_id(ld0_fwd_load_id),
-    .ld1_valid(1'b0), .ld1_vaddr(21'd0), .ld1_mask(8'd0), .ld1_store_tag(8'd0), .ld1_load_id(7'd0),
+    .ld1_valid(1'b0), .ld1_vaddr(21'd0), .ld1_mask(8'd0), .ld1_store_tag(8'd0), .ld1_load_id(7'd0), .ld1_ready(ld1_ready),
     .ld1_fwd_valid(ld1_fwd_valid), .ld1_fwd_status(ld1_fwd_status), .ld1_fwd_pending(ld1_fwd_pending),
     .ld1_fwd_data(ld1_fwd_data), .ld1_fwd_entry(ld1_fwd_entry), .ld1_fwd_load_id(ld1_fwd_load_id),
     .lpa0_valid(1'b0), .lpa0_ppn(44'd0), .lpa0_vaddr(9'd0), .lpa0_mask(8'd0), .lpa0_store_tag(8'd0),
-    .lpa0_fwd_hit(1'b0), .lpa0_fwd_entry(8'd0), .lpa0_load_id(7'd0),
+    .lpa0_fwd_hit(1'b0), .lpa0_fwd_entry(8'd0), .lpa0_load_id(7'd0), .lpa0_ready(lpa0_ready),
     .lpa0_done(lpa0_done), .lpa0_squash(lpa0_squash), .lpa0_done_load_id(lpa0_done_load_id),
     .lpa1_valid(1'b0), .lpa1_ppn(44'd0), .lpa1_vaddr(9'd0), .lpa1_mask(8'd0), .lpa1_store_tag(8'd0),
-    .lpa1_fwd_hit(1'b0), .lpa1_fwd_entry(8'd0), .lpa1_load_id(7'd0),
+    .lpa1_fwd_hit(1'b0), .lpa1_fwd_entry(8'd0), .lpa1_load_id(7'd0), .lpa1_ready(lpa1_ready),
     .lpa1_done(lpa1_done), .lpa1_squash(lpa1_squash), .lpa1_done_load_id(lpa1_done_load_id),
     .sa0_valid(1'b0), .sa0_vaddr(21'd0), .sa0_mask(8'd0), .sa0_ready(sa0_ready), .sa0_tag(sa0_tag),
     .sa1_valid(1'b0), .sa1_vaddr(21'd0), .sa1_mask(8'd0), .sa1_ready(sa1_ready), .sa1_tag(sa1_tag),
@@ -61,20 +62,21 @@ module reset_xcheck_tb;
     .sd0_valid(1'b0), .sd0_tag(8'd0), .sd0_data(64'd0), .sd0_ready(sd0_ready),
     .sd1_valid(1'b0), .sd1_tag(8'd0), .sd1_data(64'd0), .sd1_ready(sd1_ready),
     .rob_commit_count(2'd0), .rob_flush_valid(1'b0), .rob_flush_tag(8'd0), .rob_fence_valid(1'b0),
-    .rob_fence_done(rob_fence_done),
+    .rob_fence_done(rob_fence_done), .rob_ready(rob_ready),
     .dr_valid(dr_valid), .dr_addr(dr_addr), .dr_data(dr_data), .dr_mask(dr_mask), .dr_ready(1'b1),
-    .ring_in_valid(1'b0), .ring_in_data(48'd0), .ring_node_id(7'h2a),
-    .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data)
+    .ring_in_valid(1'b0), .ring_in_data(48'd0), .ring_in_ready(ring_in_ready),
+    .ring_node_id(7'h2a), .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data), .ring_out_ready(1'b1)
   );
 
   // Group the outputs
-  wire [71:0] control = {
+  wire [77:0] control = {
     ld0_fwd_valid, ld0_fwd_status, ld0_fwd_pending, ld0_fwd_entry,
     ld1_fwd_valid, ld1_fwd_status, ld1_fwd_pending, ld1_fwd_entry,
     lpa0_done, lpa0_squash, lpa1_done, lpa1_squash,
     sa0_ready, sa0_tag, sa1_ready, sa1_tag,
     spa0_ready, spa1_ready, sd0_ready, sd1_ready,
-    rob_fence_done, dr_valid, ring_out_valid
+    rob_fence_done, dr_valid, ring_out_valid,
+    ld0_ready, ld1_ready, lpa0_ready, lpa1_ready, rob_ready, ring_in_ready
   };
   wire [387:0] payload = {
     ld0_fwd_data, ld0_fwd_load_id, ld1_fwd_data, ld1_fwd_load_id,
@@ -113,6 +115,12 @@ module reset_xcheck_tb;
     if ($isunknown(rob_fence_done)) names = {names, " rob_fence_done"};
     if ($isunknown(dr_valid)) names = {names, " dr_valid"};
     if ($isunknown(ring_out_valid)) names = {names, " ring_out_valid"};
+    if ($isunknown(ld0_ready)) names = {names, " ld0_ready"};
+    if ($isunknown(ld1_ready)) names = {names, " ld1_ready"};
+    if ($isunknown(lpa0_ready)) names = {names, " lpa0_ready"};
+    if ($isunknown(lpa1_ready)) names = {names, " lpa1_ready"};
+    if ($isunknown(rob_ready)) names = {names, " rob_ready"};
+    if ($isunknown(ring_in_ready)) names = {names, " ring_in_ready"};
     return names;
   endfunction
 

@@ -159,13 +159,16 @@ package stb_ref_model_pkg;
   } pulse_t;
 
   typedef struct {
-    bit          valid;
+    logic [47:0] packet;
+    longint      accepted;
+    bit          shown;
+    bit          late;
     logic [47:0] data;
     bit          range;
     int          low;
     int          high;
     bit          any;
-  } ring_expect_t;
+  } ring_held_t;
 
   class stb_ref_model;
 
@@ -196,6 +199,10 @@ package stb_ref_model_pkg;
     longint count_e2e = 0;
     longint count_handshakes = 0;
     longint count_allocations = 0;
+    longint count_flushes = 0;
+    longint count_flushes_beyond = 0;
+    longint count_flushes_with_allocation = 0;
+    longint count_allocations_kept = 0;
 
     // ---------------------------------------------------------------------
     // Entries, one incarnation per slot
@@ -1601,53 +1608,72 @@ package stb_ref_model_pkg;
     // ---------------------------------------------------------------------
     // Port events of cycle c
 
+    // Remove the stores from a flush tag to tail, with every write that waits for them
+    function void flush_range(longint c, logic [7:0] flush_tag);
+      for (int step = 0; step < entries; step++) begin
+        logic [7:0] tag;
+        tag = tag_add(flush_tag, step, entries);
+        if (tag == tail_now)
+          break;
+        if (holds(tag))
+          entry[slot_of(tag)].flush = c;
+      end
+      for (int index = 0; index < write_queue.size(); index++) begin
+        logic [7:0] tag;
+        tag = write_queue[index].tag;
+        if (tag_distance(flush_tag, tag, entries) < tag_distance(flush_tag, tail_now, entries)) begin
+          write_queue[index].dropped = 1;
+          queue_loose[write_queue[index].writer] = 1;
+        end
+      end
+      tail_now = flush_tag;
+    endfunction
+
     function void apply_events(longint c, const ref core_sample_t s);
       bit flush;
       int transfers;
       flush = s.flush_valid;
 
-      // Allocations, dropped by a flush of the same cycle
+      // Allocations, taken before a flush of the same cycle
       transfers = 0;
       for (int pipe = 0; pipe < 2; pipe++)
         if (s.sa_valid[pipe] && s.sa_ready[pipe] === 1'b1) begin
+          int slot;
           if (pipe == 1 && !(s.sa_valid[0] && s.sa_ready[0] === 1'b1))
             fail("sa1 transferred without sa0");
-          if (!flush) begin
-            int slot;
-            slot = slot_of(tail_now);
-            if (entry[slot].used && entry[slot].flush == NEVER && passed(slot, c, HOLD + 1) == NO)
-              fail($sformatf("allocation of tag %02x overwrites entry %02x that is still held", tail_now, entry[slot].tag));
-            entry[slot].used = 1;
-            entry[slot].tag = tail_now;
-            entry[slot].seq = next_seq;
-            entry[slot].alloc = c;
-            entry[slot].vaddr = s.sa_vaddr[pipe];
-            entry[slot].mask = s.sa_mask[pipe];
-            entry[slot].data_sent = 0;
-            entry[slot].data = 64'd0;
-            entry[slot].data_write = NEVER;
-            entry[slot].data_loose = 0;
-            entry[slot].page_sent = 0;
-            entry[slot].ppn = 44'd0;
-            entry[slot].page_write = NEVER;
-            entry[slot].page_loose = 0;
-            entry[slot].commit = NEVER;
-            entry[slot].flush = NEVER;
-            entry[slot].present = NEVER;
-            entry[slot].handshake = NEVER;
-            entry[slot].drop = 0;
-            entry[slot].retire_low = NEVER;
-            entry[slot].retire_high = NEVER;
-            entry[slot].forward_error = 0;
-            entry[slot].drain_error = 0;
-            entry[slot].page_error = 0;
-            entry[slot].block_certain = NEVER;
-            entry[slot].block_possible = NEVER;
-            entry[slot].start_seen = 0;
-            next_seq++;
-            count_allocations++;
-            tail_now = tag_add(tail_now, 1, entries);
-          end
+          slot = slot_of(tail_now);
+          if (entry[slot].used && entry[slot].flush == NEVER && passed(slot, c, HOLD + 1) == NO)
+            fail($sformatf("allocation of tag %02x overwrites entry %02x that is still held", tail_now, entry[slot].tag));
+          entry[slot].used = 1;
+          entry[slot].tag = tail_now;
+          entry[slot].seq = next_seq;
+          entry[slot].alloc = c;
+          entry[slot].vaddr = s.sa_vaddr[pipe];
+          entry[slot].mask = s.sa_mask[pipe];
+          entry[slot].data_sent = 0;
+          entry[slot].data = 64'd0;
+          entry[slot].data_write = NEVER;
+          entry[slot].data_loose = 0;
+          entry[slot].page_sent = 0;
+          entry[slot].ppn = 44'd0;
+          entry[slot].page_write = NEVER;
+          entry[slot].page_loose = 0;
+          entry[slot].commit = NEVER;
+          entry[slot].flush = NEVER;
+          entry[slot].present = NEVER;
+          entry[slot].handshake = NEVER;
+          entry[slot].drop = 0;
+          entry[slot].retire_low = NEVER;
+          entry[slot].retire_high = NEVER;
+          entry[slot].forward_error = 0;
+          entry[slot].drain_error = 0;
+          entry[slot].page_error = 0;
+          entry[slot].block_certain = NEVER;
+          entry[slot].block_possible = NEVER;
+          entry[slot].start_seen = 0;
+          next_seq++;
+          count_allocations++;
+          tail_now = tag_add(tail_now, 1, entries);
           transfers++;
         end
 
@@ -1702,38 +1728,39 @@ package stb_ref_model_pkg;
         commit_now = tag_add(commit_now, 1, entries);
       end
 
-      // Flush
+      // Flush of [flush tag, tail'), or of nothing when the tag is beyond tail'
       if (flush) begin
         flush_t item;
         logic [7:0] early;
         logic [7:0] late;
+        bit beyond;
         trailing_pointer(c, HOLD + 1, early, late);
-        if (tag_distance(oldest, s.flush_tag, entries) < tag_distance(oldest, commit_now, entries)
-            || tag_distance(oldest, s.flush_tag, entries) > tag_distance(oldest, tail_now, entries))
-          fail($sformatf("stimulus: flush tag %02x outside [commit, tail]", s.flush_tag));
+        beyond = tag_distance(commit_now, s.flush_tag, entries) > tag_distance(commit_now, tail_now, entries);
+        if (!tag_valid(s.flush_tag, entries))
+          fail($sformatf("stimulus: flush tag %02x is not a tag", s.flush_tag));
+        else if (beyond && tag_distance(tail_now, s.flush_tag, entries) > entries - 1)
+          fail($sformatf("stimulus: flush tag %02x older than commit %02x or more than ENTRIES - 1 beyond tail %02x",
+                         s.flush_tag, commit_now, tail_now));
         item.cycle = c;
         item.tag = s.flush_tag;
         item.free = late;
         flush_log.push_back(item);
         while (flush_log.size() > 8)
           void'(flush_log.pop_front());
-        for (int step = 0; step < entries; step++) begin
-          logic [7:0] tag;
-          tag = tag_add(s.flush_tag, step, entries);
-          if (tag == tail_now)
-            break;
-          if (holds(tag))
-            entry[slot_of(tag)].flush = c;
-        end
-        for (int index = 0; index < write_queue.size(); index++) begin
-          logic [7:0] tag;
-          tag = write_queue[index].tag;
-          if (tag_distance(s.flush_tag, tag, entries) < tag_distance(s.flush_tag, tail_now, entries)) begin
-            write_queue[index].dropped = 1;
-            queue_loose[write_queue[index].writer] = 1;
-          end
-        end
-        tail_now = s.flush_tag;
+        if (verbose)
+          $display("BENCH model: cycle %0d flush %02x with tail %02x commit %02x after %0d allocations%s", c, s.flush_tag,
+                   tail_now, commit_now, transfers, beyond ? ", beyond tail" : "");
+        count_flushes++;
+        if (beyond)
+          count_flushes_beyond++;
+        if (transfers > 0)
+          count_flushes_with_allocation++;
+        for (int index = 0; index < transfers; index++)
+          if (beyond || tag_distance(commit_now, tag_add(tail_now, index - transfers, entries), entries)
+                        < tag_distance(commit_now, s.flush_tag, entries))
+            count_allocations_kept++;
+        if (!beyond)
+          flush_range(c, s.flush_tag);
       end
 
       // Fence
@@ -1788,11 +1815,27 @@ package stb_ref_model_pkg;
         for (int pipe = 0; pipe < 2; pipe++) begin
           if (s.sa_ready[pipe] !== 1'b0 || s.sd_ready[pipe] !== 1'b0 || s.spa_ready[pipe] !== 1'b0)
             fail($sformatf("a ready of pipe %0d is high during core reset", pipe));
+          if (s.ld_ready[pipe] !== 1'b0 || s.lpa_ready[pipe] !== 1'b0)
+            fail($sformatf("ld%0d_ready %b lpa%0d_ready %b in cycle %0d, expected low through cycle R = %0d",
+                           pipe, s.ld_ready[pipe], pipe, s.lpa_ready[pipe], c, reset_low ? -1 : exit_cycle()));
+        end
+        if (s.rob_ready !== 1'b0)
+          fail($sformatf("rob_ready %b in cycle %0d, expected low through cycle R = %0d", s.rob_ready, c,
+                         reset_low ? -1 : exit_cycle()));
+        for (int pipe = 0; pipe < 2; pipe++) begin
         end
         if (s.sa_tag[0] !== 8'd0 || s.sa_tag[1] !== 8'd1)
           fail($sformatf("sa0_tag %02x sa1_tag %02x during core reset, expected 00 and 01", s.sa_tag[0], s.sa_tag[1]));
         return;
       end
+
+      // Load and reorder buffer readies are high outside reset
+      for (int pipe = 0; pipe < 2; pipe++)
+        if (s.ld_ready[pipe] !== 1'b1 || s.lpa_ready[pipe] !== 1'b1)
+          fail($sformatf("ld%0d_ready %b lpa%0d_ready %b, expected high outside core reset",
+                         pipe, s.ld_ready[pipe], pipe, s.lpa_ready[pipe]));
+      if (s.rob_ready !== 1'b1)
+        fail($sformatf("rob_ready %b, expected high outside core reset", s.rob_ready));
 
       // Tags show tail
       tail = tail_pointer(c);
@@ -1885,15 +1928,26 @@ package stb_ref_model_pkg;
       check_fence_done(c, s);
       check_drain(c, s);
 
-      // New requests and events
+      // New requests and events, each taken only with its ready high
       if (requests_taken(c) || !reset_cleared && c < reset_fall + 3 && c >= exit_cycle()) begin
+        core_sample_t taken;
+        taken = s;
         for (int pipe = 0; pipe < 2; pipe++) begin
-          if (s.ld_valid[pipe])
-            start_lookup(pipe, c, s);
-          if (s.lpa_valid[pipe])
-            start_check(pipe, c, s);
+          taken.ld_valid[pipe] = s.ld_valid[pipe] && s.ld_ready[pipe] === 1'b1;
+          taken.lpa_valid[pipe] = s.lpa_valid[pipe] && s.lpa_ready[pipe] === 1'b1;
         end
-        apply_events(c, s);
+        if (s.rob_ready !== 1'b1) begin
+          taken.commit_count = 2'd0;
+          taken.flush_valid = 1'b0;
+          taken.fence_valid = 1'b0;
+        end
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          if (taken.ld_valid[pipe])
+            start_lookup(pipe, c, taken);
+          if (taken.lpa_valid[pipe])
+            start_check(pipe, c, taken);
+        end
+        apply_events(c, taken);
         note_starts(c);
         plan_fence_pulse(c);
       end else begin
@@ -1923,7 +1977,6 @@ package stb_ref_model_pkg;
     // ---------------------------------------------------------------------
     // Ring node
 
-    ring_expect_t ring_expect [4];
     longint ring_fall = 0;
     longint ring_rise = PAST;
     bit ring_low = 1;
@@ -2052,8 +2105,53 @@ package stb_ref_model_pkg;
       return r >= ring_fall + 3 && r < ring_rise + 2;
     endfunction
 
+    // Ring readies stay low from the third edge after the fall through ring cycle R
+    function bit ring_ready_low(longint r);
+      if (ring_low)
+        return r >= ring_fall + 3;
+      return r >= ring_fall + 3 && r <= ring_rise + 2;
+    endfunction
+
+    // Answer of a packet as it moves to the ring_out register
+    function ring_held_t ring_answer(ring_held_t item);
+      logic [1:0] kind;
+      int index;
+      kind = item.packet[47:46];
+      index = int'(item.packet[35:32]);
+      item.shown = 1;
+      item.data = item.packet;
+      item.range = 0;
+      item.low = 0;
+      item.high = 0;
+      item.any = 0;
+      if (item.packet[45:39] == node_id && (kind == KIND_READ || kind == KIND_WRITE)) begin
+        logic [31:0] value;
+        logic [31:0] field;
+        int low;
+        int high;
+        if (kind == KIND_WRITE)
+          register_write(index, item.packet[31:0]);
+        register_value(index, value, low, high, field);
+        item.data = ring_packet((kind == KIND_READ) ? KIND_READ_DATA : KIND_WRITE_ACK, item.packet[45:39], index, value);
+        if (field != 32'd0) begin
+          item.range = 1;
+          item.low = low;
+          item.high = high;
+        end
+        if (index == REG_CONFIG && !sized)
+          item.any = 1;
+      end
+      return item;
+    endfunction
+
+    ring_held_t ring_held [$];
+    longint ring_last_out = PAST;
+    bit ring_stalled = 0;
+    int ring_ready_run = 0;
+    longint count_ring_packets = 0;
+    longint count_ring_stalls = 0;
+
     function void ring_step(longint r, const ref ring_sample_t s);
-      ring_expect_t expect_now;
       ring_cycle = r;
       node_id = s.node_id;
 
@@ -2073,76 +2171,106 @@ package stb_ref_model_pkg;
         ring_low = 0;
         ring_rise = r;
       end
+
+      // Reset reaches the node: registers return to reset values and held packets are dropped
       if (r == ring_fall + 3) begin
         ring_control = 3'd0;
         ring_watermark = 7'd1;
         log_config();
         for (int kind = 0; kind < 6; kind++)
           counter_clear_ns[kind] = $realtime;
+        ring_held.delete();
+        ring_stalled = 0;
       end
       if (!ring_low && r == ring_rise + 2)
         ring_reset_end_ns = $realtime;
 
       // Judge nothing before the first ring reset has reached the logic
-      if (r < 3)
+      if (r < 3) begin
+        ring_ready_run = s.out_ready ? ring_ready_run + 1 : 0;
         return;
+      end
+
+      // Input ready
+      if (s.in_ready !== 1'b0 && s.in_ready !== 1'b1)
+        fail($sformatf("ring_in_ready unknown in ring cycle %0d", r));
+      else if (ring_ready_low(r)) begin
+        if (s.in_ready !== 1'b0)
+          fail($sformatf("ring_in_ready high in ring cycle %0d, during ring reset or in cycle R = %0d", r,
+                         ring_low ? -1 : ring_rise + 2));
+      end else if (!ring_low && r == ring_rise + 3) begin
+        if (s.in_ready !== 1'b1)
+          fail($sformatf("ring_in_ready low in ring cycle R + 1 = %0d", r));
+      end else if (ring_ready_run >= 3 && r >= ring_rise + 3 && s.in_ready !== 1'b1) begin
+        fail($sformatf("ring_in_ready low in ring cycle %0d after %0d cycles of ring_out_ready high", r, ring_ready_run));
+      end
 
       // Output of this cycle
-      expect_now = ring_expect[r % 4];
-      ring_expect[r % 4].valid = 0;
       if (ring_outputs_low(r)) begin
         if (s.out_valid !== 1'b0 || s.out_data !== 48'd0)
           fail($sformatf("ring output not low during ring reset (valid %b data %012x)", s.out_valid, s.out_data));
-      end else if (!expect_now.valid) begin
+      end else if (ring_held.size() == 0) begin
         if (s.out_valid !== 1'b0 || s.out_data !== 48'd0)
-          fail($sformatf("ring output %b %012x with no packet due", s.out_valid, s.out_data));
+          fail($sformatf("ring output %b %012x with no packet held", s.out_valid, s.out_data));
       end else if (s.out_valid !== 1'b1) begin
-        fail($sformatf("ring packet %012x not out two ring cycles after it came in", expect_now.data));
-      end else if (expect_now.any) begin
-        if (s.out_data[47:32] !== expect_now.data[47:32])
-          fail($sformatf("ring packet %012x, expected header %04x", s.out_data, expect_now.data[47:32]));
-      end else if (!expect_now.range) begin
-        if (s.out_data !== expect_now.data)
-          fail($sformatf("ring packet %012x, expected %012x", s.out_data, expect_now.data));
+        longint due;
+        due = ring_held[0].accepted + RING_LATENCY;
+        if (ring_last_out + 1 > due)
+          due = ring_last_out + 1;
+        if (ring_stalled)
+          fail($sformatf("ring_out_valid dropped before packet %012x crossed", ring_held[0].data));
+        else if (r >= due && !ring_held[0].late) begin
+          fail($sformatf("ring packet %012x taken in ring cycle %0d is not on ring_out in ring cycle %0d",
+                         ring_held[0].packet, ring_held[0].accepted, due));
+          ring_held[0].late = 1;
+        end
+        if (s.out_valid !== 1'b0 || s.out_data !== 48'd0)
+          fail($sformatf("ring output %b %012x while packet %012x is due later", s.out_valid, s.out_data, ring_held[0].packet));
       end else begin
-        if (s.out_data[47:32] !== expect_now.data[47:32]
-            || !value_in_range(s.out_data[31:0], int'(expect_now.data[35:32]), expect_now.low, expect_now.high))
-          fail($sformatf("ring packet %012x, expected header %04x and fields within %08x to %08x",
-                         s.out_data, expect_now.data[47:32], expect_now.low, expect_now.high));
+        ring_held_t item;
+        if (r < ring_held[0].accepted + RING_LATENCY)
+          fail($sformatf("ring packet %012x taken in ring cycle %0d is out early", ring_held[0].packet, ring_held[0].accepted));
+        item = ring_held[0];
+        if (!item.shown) begin
+          item = ring_answer(item);
+          ring_held[0] = item;
+        end
+        if (item.any) begin
+          if (s.out_data[47:32] !== item.data[47:32])
+            fail($sformatf("ring packet %012x, expected header %04x", s.out_data, item.data[47:32]));
+        end else if (!item.range) begin
+          if (s.out_data !== item.data)
+            fail($sformatf("ring packet %012x, expected %012x", s.out_data, item.data));
+        end else begin
+          if (s.out_data[47:32] !== item.data[47:32]
+              || !value_in_range(s.out_data[31:0], int'(item.data[35:32]), item.low, item.high))
+            fail($sformatf("ring packet %012x, expected header %04x and fields within %08x to %08x",
+                           s.out_data, item.data[47:32], item.low, item.high));
+        end
+
+        // Leave on ring_out_ready, else hold
+        if (s.out_ready) begin
+          void'(ring_held.pop_front());
+          ring_last_out = r;
+          count_ring_packets++;
+        end else begin
+          count_ring_stalls++;
+        end
       end
+      ring_stalled = s.out_valid === 1'b1 && !s.out_ready && !ring_outputs_low(r);
 
       // Packet taken in this cycle
-      if (s.in_valid && (ring_low ? r < ring_fall + 3 && r >= ring_rise + 2 : r >= ring_rise + 2)) begin
-        ring_expect_t item;
-        logic [1:0] kind;
-        int index;
-        kind = s.in_data[47:46];
-        index = int'(s.in_data[35:32]);
-        item.valid = 1;
-        item.data = s.in_data;
-        item.range = 0;
-        item.low = 0;
-        item.high = 0;
-        item.any = 0;
-        if (s.in_data[45:39] == s.node_id && (kind == KIND_READ || kind == KIND_WRITE)) begin
-          logic [31:0] value;
-          logic [31:0] field;
-          int low;
-          int high;
-          if (kind == KIND_WRITE)
-            register_write(index, s.in_data[31:0]);
-          register_value(index, value, low, high, field);
-          item.data = ring_packet((kind == KIND_READ) ? KIND_READ_DATA : KIND_WRITE_ACK, s.in_data[45:39], index, value);
-          if (field != 32'd0) begin
-            item.range = 1;
-            item.low = low;
-            item.high = high;
-          end
-          if (index == REG_CONFIG && !sized)
-            item.any = 1;
-        end
-        ring_expect[(r + RING_LATENCY) % 4] = item;
+      if (s.in_valid && s.in_ready === 1'b1) begin
+        ring_held_t item;
+        item.packet = s.in_data;
+        item.accepted = r;
+        item.shown = 0;
+        item.late = 0;
+        ring_held.push_back(item);
+        if (ring_held.size() > RING_PLACES)
+          fail($sformatf("ring node holds %0d packets after ring cycle %0d, at most %0d fit", ring_held.size(), r, RING_PLACES));
       end
+      ring_ready_run = s.out_ready ? ring_ready_run + 1 : 0;
     endfunction
 
     // Errors armed on a store's macro rows, and whether it must retire without a handshake

@@ -29,6 +29,7 @@ module stb_tb;
   logic [7:0] ld0_mask;
   logic [7:0] ld0_store_tag;
   logic [6:0] ld0_load_id;
+  wire ld0_ready;
   wire ld0_fwd_valid;
   wire [1:0] ld0_fwd_status;
   wire ld0_fwd_pending;
@@ -40,6 +41,7 @@ module stb_tb;
   logic [7:0] ld1_mask;
   logic [7:0] ld1_store_tag;
   logic [6:0] ld1_load_id;
+  wire ld1_ready;
   wire ld1_fwd_valid;
   wire [1:0] ld1_fwd_status;
   wire ld1_fwd_pending;
@@ -55,6 +57,7 @@ module stb_tb;
   logic lpa0_fwd_hit;
   logic [7:0] lpa0_fwd_entry;
   logic [6:0] lpa0_load_id;
+  wire lpa0_ready;
   wire lpa0_done;
   wire lpa0_squash;
   wire [6:0] lpa0_done_load_id;
@@ -66,6 +69,7 @@ module stb_tb;
   logic lpa1_fwd_hit;
   logic [7:0] lpa1_fwd_entry;
   logic [6:0] lpa1_load_id;
+  wire lpa1_ready;
   wire lpa1_done;
   wire lpa1_squash;
   wire [6:0] lpa1_done_load_id;
@@ -104,6 +108,7 @@ module stb_tb;
   logic [7:0] rob_flush_tag;
   logic rob_fence_valid;
   wire rob_fence_done;
+  wire rob_ready;
 
   wire dr_valid;
   wire [55:0] dr_addr;
@@ -113,9 +118,11 @@ module stb_tb;
 
   logic ring_in_valid;
   logic [47:0] ring_in_data;
+  wire ring_in_ready;
   logic [6:0] ring_node_id = NODE;
   wire ring_out_valid;
   wire [47:0] ring_out_data;
+  logic ring_out_ready = 1'b1;
 
   stb dut (.*);
 
@@ -135,6 +142,11 @@ module stb_tb;
     $display("BENCH %s: %0d cycles, %0d allocations, %0d handshakes, %0d lookups (%0d hit, %0d retry), %0d checks (%0d squash), %0d values compared",
              test_name, cycle, u_model.count_allocations, u_model.count_handshakes, u_model.count_lookups,
              u_model.count_hits, u_model.count_retries, u_model.count_checks, u_model.count_squashes, u_model.count_e2e);
+    $display("BENCH %s: %0d flushes, %0d beyond tail, %0d in a cycle with allocations, %0d of those allocations kept",
+             test_name, u_model.count_flushes, u_model.count_flushes_beyond, u_model.count_flushes_with_allocation,
+             u_model.count_allocations_kept);
+    $display("BENCH %s: %0d ring packets out, %0d ring cycles held by ring_out_ready", test_name,
+             u_model.count_ring_packets, u_model.count_ring_stalls);
     $display("FIGURE cycles %0d", cycle);
     if (u_model.failures + bench_failures == 0) begin
       $display("BENCH PASS");
@@ -360,6 +372,11 @@ module stb_tb;
   // Sample every port
   task automatic capture_sample();
     sample.rst_n = rst_n;
+    sample.ld_ready[0] = ld0_ready;
+    sample.ld_ready[1] = ld1_ready;
+    sample.lpa_ready[0] = lpa0_ready;
+    sample.lpa_ready[1] = lpa1_ready;
+    sample.rob_ready = rob_ready;
     sample.ld_valid[0] = ld0_valid;
     sample.ld_vaddr[0] = ld0_vaddr;
     sample.ld_mask[0] = ld0_mask;
@@ -499,6 +516,7 @@ module stb_tb;
 
     drive_agents();
     capture_sample();
+    tail_before_step = u_model.tail_now;
     u_model.core_step(cycle, sample);
     account_transfers();
     -> cycle_done;
@@ -641,13 +659,33 @@ module stb_tb;
   // Drive the ports
   int commit_now_count;
   bit store_transfer [2];
+  bit rob_go;
+  bit send_while_low = 0;
+  int lookup_held [2] = '{-1, -1};
+  check_plan_t check_driven [2];
+  bit check_held [2];
+  longint lookup_taken [2];
+  longint check_taken [2];
+  longint rob_taken = -1;
+
+  // Move a check that cannot go now to the next free slot, or give up its load
+  function automatic void defer_check(int pipe, check_plan_t plan);
+    for (int delay = 1; delay < 4; delay++)
+      if (!check_plan[pipe][(cycle + delay) % 16].valid) begin
+        check_plan[pipe][(cycle + delay) % 16] = plan;
+        return;
+      end
+    load_book[plan.load_id].busy = 0;
+  endfunction
 
   task automatic drive_agents();
     int count;
 
+    // Readies of this cycle; a request starts only with its ready high unless held on purpose
+    rob_go = rob_ready === 1'b1;
+
     // Loads behind a flush lose their checks before anything is driven
-    if (flush_request) begin
-      last_tail_before_flush = u_model.tail_now;
+    if (flush_request && rob_go) begin
       last_flush_cycle = cycle;
       last_flush_tag = flush_request_tag;
       for (int id = 0; id < 128; id++)
@@ -680,37 +718,56 @@ module stb_tb;
         drive_page(pipe, 1'b0, 8'd0, 44'd0);
     end
 
-    // Lookups
+    // Lookups, a held one first
     for (int pipe = 0; pipe < 2; pipe++) begin
       int id;
+      bit go;
+      go = ((pipe == 0) ? ld0_ready : ld1_ready) === 1'b1;
       id = -1;
-      if (load_plan[pipe].size() > 0)
-        id = take_load_id();
-      if (id >= 0) begin
-        load_plan_t plan;
-        plan = load_plan[pipe].pop_front();
-        drive_lookup(pipe, 1'b1, plan.vaddr, plan.mask, plan.store_tag, 7'(id));
-        load_book[id].busy = 1;
-        load_book[id].pipe = pipe;
-        load_book[id].vaddr = plan.vaddr;
-        load_book[id].mask = plan.mask;
-        load_book[id].store_tag = plan.store_tag;
-        load_book[id].ppn = plan.ppn;
-        load_book[id].check_delay = plan.check_delay;
-        load_book[id].do_check = plan.do_check;
-        load_book[id].killed = 0;
+      if (lookup_held[pipe] >= 0) begin
+        id = lookup_held[pipe];
+        drive_lookup(pipe, 1'b1, load_book[id].vaddr, load_book[id].mask, load_book[id].store_tag, 7'(id));
         load_book[id].issued = cycle;
-        load_book[id].status = 2'd0;
       end else begin
-        drive_lookup(pipe, 1'b0, 21'd0, 8'd0, 8'd0, 7'd0);
+        if (load_plan[pipe].size() > 0 && (go || send_while_low))
+          id = take_load_id();
+        if (id >= 0) begin
+          load_plan_t plan;
+          plan = load_plan[pipe].pop_front();
+          drive_lookup(pipe, 1'b1, plan.vaddr, plan.mask, plan.store_tag, 7'(id));
+          load_book[id].busy = 1;
+          load_book[id].pipe = pipe;
+          load_book[id].vaddr = plan.vaddr;
+          load_book[id].mask = plan.mask;
+          load_book[id].store_tag = plan.store_tag;
+          load_book[id].ppn = plan.ppn;
+          load_book[id].check_delay = plan.check_delay;
+          load_book[id].do_check = plan.do_check;
+          load_book[id].killed = 0;
+          load_book[id].issued = cycle;
+          load_book[id].status = 2'd0;
+        end else begin
+          drive_lookup(pipe, 1'b0, 21'd0, 8'd0, 8'd0, 7'd0);
+        end
       end
     end
 
-    // Planned checks
+    // Planned checks, a held one first
     for (int pipe = 0; pipe < 2; pipe++) begin
       check_plan_t plan;
+      bit go;
+      go = ((pipe == 0) ? lpa0_ready : lpa1_ready) === 1'b1;
       plan = check_plan[pipe][cycle % 16];
       check_plan[pipe][cycle % 16].valid = 0;
+      if (check_held[pipe]) begin
+        if (plan.valid)
+          defer_check(pipe, plan);
+        plan = check_driven[pipe];
+      end else if (plan.valid && !go && !send_while_low) begin
+        defer_check(pipe, plan);
+        plan.valid = 0;
+      end
+      check_driven[pipe] = plan;
       if (!plan.valid) begin
         plan.ppn = 44'd0;
         plan.offset = 9'd0;
@@ -733,11 +790,18 @@ module stb_tb;
       if (count > room)
         count = room;
     end
+    if (!rob_go && !send_while_low) begin
+      count = 0;
+      rob_flush_valid = 1'b0;
+      rob_flush_tag = 8'd0;
+      rob_fence_valid = 1'b0;
+    end else begin
+      rob_flush_valid = flush_request;
+      rob_flush_tag = flush_request ? flush_request_tag : 8'd0;
+      rob_fence_valid = fence_request;
+    end
     commit_now_count = count;
     rob_commit_count = 2'(count);
-    rob_flush_valid = flush_request;
-    rob_flush_tag = flush_request ? flush_request_tag : 8'd0;
-    rob_fence_valid = fence_request;
 
     // Drain link ready
     if (dr_ready_mode == 2) begin
@@ -753,14 +817,38 @@ module stb_tb;
   task automatic account_transfers();
     logic [7:0] tag;
     int allocated;
-    commit_budget -= commit_now_count;
-    if (fence_request)
-      fence_outstanding++;
+    bit beyond;
+    int flush_span;
+
+    // Hold what was not taken
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      bit lookup_valid;
+      bit check_valid;
+      lookup_valid = (pipe == 0) ? ld0_valid : ld1_valid;
+      check_valid = (pipe == 0) ? lpa0_valid : lpa1_valid;
+      lookup_held[pipe] = -1;
+      if (lookup_valid && sample.ld_ready[pipe] === 1'b1)
+        lookup_taken[pipe] = cycle;
+      else if (lookup_valid)
+        lookup_held[pipe] = int'((pipe == 0) ? ld0_load_id : ld1_load_id);
+      check_held[pipe] = check_valid && sample.lpa_ready[pipe] !== 1'b1;
+      if (check_valid && !check_held[pipe])
+        check_taken[pipe] = cycle;
+    end
+    if (rob_go && (rob_commit_count != 2'd0 || rob_flush_valid || rob_fence_valid))
+      rob_taken = cycle;
+
+    if (rob_go) begin
+      commit_budget -= commit_now_count;
+      if (fence_request)
+        fence_outstanding++;
+    end
     if (rob_fence_done === 1'b1 && fence_outstanding > 0)
       fence_outstanding = 0;
-    fence_request = 0;
+    if (rob_go)
+      fence_request = 0;
 
-    // Allocations take the tags shown by the model's tail before this cycle
+    // Allocations take the tags shown by the model's tail before this cycle, and a flush of the cycle may remove them
     allocated = 0;
     for (int pipe = 0; pipe < 2; pipe++) begin
       logic ready;
@@ -773,8 +861,9 @@ module stb_tb;
       if (store_transfer[pipe]) begin
         store_plan_t plan;
         plan = alloc_queue.pop_front();
-        if (!flush_request) begin
-          tag = tag_add(u_model.tail_now, -1 - (store_transfer[1] && pipe == 0 ? 1 : 0), u_model.entries);
+        tag = tag_add(tail_before_step, pipe, u_model.entries);
+        if (u_model.holds(tag) && u_model.entry[u_model.slot_of(tag)].alloc == cycle
+            && u_model.entry[u_model.slot_of(tag)].flush == NEVER) begin
           store_book[tag].valid = 1;
           store_book[tag].vaddr = plan.vaddr;
           store_book[tag].mask = plan.mask;
@@ -813,9 +902,16 @@ module stb_tb;
     if (dr_valid === 1'b1 && dr_ready)
       window_handshakes++;
 
-    // A flush removes younger stores, their writes and the loads behind them
-    if (flush_request) begin
-      alloc_queue.delete();
+    // A flush removes younger stores, their writes and the loads behind them. Stores still waiting here that are
+    // older than a flush tag beyond tail stay.
+    if (flush_request && rob_go) begin
+      beyond = tag_distance(u_model.commit_now, flush_request_tag, u_model.entries)
+               > tag_distance(u_model.commit_now, u_model.tail_now, u_model.entries);
+      flush_span = beyond ? 0 : tag_distance(flush_request_tag, tag_add(tail_before_step, allocated, u_model.entries),
+                                             u_model.entries);
+      last_flush_span = flush_span;
+      while (alloc_queue.size() > (beyond ? tag_distance(u_model.tail_now, flush_request_tag, u_model.entries) : 0))
+        void'(alloc_queue.pop_back());
       for (int pipe = 0; pipe < 2; pipe++) begin
         for (int index = data_plan[pipe].size() - 1; index >= 0; index--)
           if (flushed_tag(data_plan[pipe][index].tag))
@@ -829,14 +925,14 @@ module stb_tb;
     end
   endtask
 
-  // Is a tag removed by the flush of this cycle (the model's tail is already the flush tag)
+  // Is a tag removed by the flush of this cycle
   function automatic bit flushed_tag(logic [7:0] tag);
-    int span;
-    span = tag_distance(flush_request_tag, last_tail_before_flush, u_model.entries);
-    return tag_distance(flush_request_tag, tag, u_model.entries) < span;
+    return tag_distance(flush_request_tag, tag, u_model.entries) < last_flush_span;
   endfunction
 
-  logic [7:0] last_tail_before_flush;
+  int last_flush_span = 0;
+  logic [7:0] tail_before_step = 8'd0;
+
   longint last_flush_cycle = -100;
   logic [7:0] last_flush_tag;
 
@@ -847,6 +943,11 @@ module stb_tb;
   logic [47:0] ring_responses [$];
   longint ring_cycle = -1;
   ring_sample_t ring_sample;
+  int ring_out_percent = 100;
+  int ring_out_stall = 0;
+  bit ring_send_while_low = 0;
+  longint ring_in_taken = -1;
+  longint ring_first_after_reset = -1;
 
   always @(negedge ring_clk) begin
     ring_cycle++;
@@ -855,12 +956,30 @@ module stb_tb;
       ring_reset_hold--;
     if (ring_stream && ring_queue.size() == 0)
       ring_queue.push_back(stream_packet());
-    if (ring_out_valid === 1'b1 && ring_out_data[45:39] == NODE
+
+    // Next node's ready: a directed stall, else high or random
+    if (ring_out_stall > 0) begin
+      ring_out_ready = 1'b0;
+      ring_out_stall--;
+    end else if (ring_out_percent >= 100) begin
+      ring_out_ready = 1'b1;
+    end else begin
+      ring_out_ready = chance(ring_out_percent);
+    end
+    if (ring_out_valid === 1'b1 && ring_out_ready && ring_out_data[45:39] == NODE
         && (ring_out_data[47:46] == KIND_READ_DATA || ring_out_data[47:46] == KIND_WRITE_ACK))
       ring_responses.push_back(ring_out_data);
-    if (ring_queue.size() > 0) begin
+
+    // Offer the head packet and hold it until taken
+    if (ring_queue.size() > 0 && (ring_in_ready === 1'b1 || ring_send_while_low)) begin
       ring_in_valid = 1'b1;
-      ring_in_data = ring_queue.pop_front();
+      ring_in_data = ring_queue[0];
+      if (ring_in_ready === 1'b1) begin
+        void'(ring_queue.pop_front());
+        if (ring_cycle >= u_model.ring_fall + 3 && ring_in_taken < u_model.ring_fall + 3)
+          ring_first_after_reset = ring_cycle;
+        ring_in_taken = ring_cycle;
+      end
     end else begin
       ring_in_valid = 1'b0;
       ring_in_data = 48'd0;
@@ -868,9 +987,11 @@ module stb_tb;
     ring_sample.rst_n = ring_rst_n;
     ring_sample.in_valid = ring_in_valid;
     ring_sample.in_data = ring_in_data;
+    ring_sample.in_ready = ring_in_ready;
     ring_sample.node_id = ring_node_id;
     ring_sample.out_valid = ring_out_valid;
     ring_sample.out_data = ring_out_data;
+    ring_sample.out_ready = ring_out_ready;
     u_model.ring_step(ring_cycle, ring_sample);
   end
 
@@ -1050,6 +1171,7 @@ module stb_tb;
   int percent_pair = 50;
   int percent_load = 60;
   int percent_flush = 1;
+  int percent_flush_beyond = 30;
   int percent_fence = 1;
   int percent_commit = 70;
   int percent_late_check = 3;
@@ -1066,6 +1188,20 @@ module stb_tb;
     if (commit_budget > 6)
       commit_budget = 6;
 
+    // New stores, before the flush so that some go in its cycle
+    if (alloc_queue.size() < max_queue && chance(percent_store) && !flush_request) begin
+      int count;
+      count = chance(percent_pair) ? 2 : 1;
+      repeat (count) begin
+        int page;
+        int offset;
+        page = random_below(page_count);
+        offset = random_below(offset_count);
+        queue_store({pages[page].ptag, offsets[offset]}, random_mask(), random_data(), pages[page].ppn, 1,
+                    random_below(max_data_delay + 1), random_below(max_page_delay + 1));
+      end
+    end
+
     // Flush part of the uncommitted stores
     if (chance(percent_flush) && !flush_request) begin
       int planned;
@@ -1076,9 +1212,17 @@ module stb_tb;
       if (planned > commit_room())
         planned = commit_room();
       uncommitted = tag_distance(u_model.commit_now, u_model.tail_now, u_model.entries) - planned;
-      if (uncommitted > 0) begin
+      if (uncommitted > 0 || alloc_queue.size() > 0) begin
         flush_request = 1;
         flush_request_tag = tag_add(u_model.commit_now, planned + random_below(uncommitted + 1), u_model.entries);
+
+        // Sometimes name a store still waiting in the core, or one not planned yet
+        if (chance(percent_flush_beyond))
+          flush_request_tag = tag_add(u_model.tail_now, 1 + random_below(alloc_queue.size() + 3), u_model.entries);
+
+        // Sometimes split the stores sent in the flush cycle: none, the first or both kept
+        else if (alloc_queue.size() > 0 && sa0_ready === 1'b1 && chance(40))
+          flush_request_tag = tag_add(u_model.tail_now, random_below(3), u_model.entries);
       end
     end
 
@@ -1102,20 +1246,6 @@ module stb_tb;
     // Fence, sometimes while another is pending
     if (chance(percent_fence) && (fence_outstanding == 0 || u_model.fence_active && chance(30)))
       fence_request = 1;
-
-    // New stores
-    if (alloc_queue.size() < max_queue && chance(percent_store) && !flush_request) begin
-      int count;
-      count = chance(percent_pair) ? 2 : 1;
-      repeat (count) begin
-        int page;
-        int offset;
-        page = random_below(page_count);
-        offset = random_below(offset_count);
-        queue_store({pages[page].ptag, offsets[offset]}, random_mask(), random_data(), pages[page].ppn, 1,
-                    random_below(max_data_delay + 1), random_below(max_page_delay + 1));
-      end
-    end
 
     // New loads
     for (int pipe = 0; pipe < 2; pipe++)
@@ -1953,26 +2083,16 @@ module stb_tb;
     commit_budget = 0;
     fence_outstanding = 0;
     flush_request = 0;
+    fence_request = 0;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      lookup_held[pipe] = -1;
+      check_held[pipe] = 0;
+    end
   endtask
 
-  // Hold rst_n low with traffic offered, then access every port in cycle R
-  task automatic core_reset_in_traffic(int low_cycles);
+  // Offer a request on every port: two stores with their writes, two lookups, two checks, a fence and a flush
+  task automatic offer_every_port();
     check_plan_t plan;
-    longint exit;
-    rst_n_request = 1'b0;
-    run_cycles(3);
-    forget_core_state();
-    run_cycles(low_cycles - 3);
-    traffic_mode = TRAFFIC_NONE;
-    forget_core_state();
-    alloc_queue.delete();
-    rst_n_request = 1'b1;
-    tick();
-    exit = cycle + 2;
-    $display("BENCH reset: rst_n released in cycle %0d, first cycle out of reset %0d", cycle, exit);
-
-    // Requests on every port in cycle R; the data and page requests find their readies low
-    tick();
     queue_store({pages[0].ptag, offsets[0]}, 8'h0f, 64'h0f0f_0f0f_0f0f_0f0f, pages[0].ppn, 1, 0, 0);
     queue_store({pages[1].ptag, offsets[0]}, 8'hf0, 64'hf0f0_f0f0_f0f0_f0f0, pages[1].ppn, 1, 0, 0);
     queue_load(0, {pages[0].ptag, offsets[0]}, 8'hff, pages[0].ppn, 8'd0, 0, 1);
@@ -1988,30 +2108,66 @@ module stb_tb;
     check_plan[0][(cycle + 1) % 16] = plan;
     plan.load_id = 7'd121;
     check_plan[1][(cycle + 1) % 16] = plan;
-    queue_data(0, 8'd0, 64'h1, cycle + 1);
-    queue_data(1, 8'd1, 64'h2, cycle + 1);
-    queue_page(0, 8'd0, 44'h1, cycle + 1);
-    queue_page(1, 8'd1, 44'h2, cycle + 1);
     fence_request = 1;
+
+    // The flush names the tag after the two stores, so it removes nothing whether or not they go with it
     flush_request = 1;
-    flush_request_tag = 8'd0;
+    flush_request_tag = 8'd2;
     dr_ready_mode = 1;
-    tick();
-    if (cycle != exit)
-      bench_fail($sformatf("first accesses in cycle %0d, expected cycle R = %0d", cycle, exit));
+  endtask
 
-    // Take back the early data and page writes, which only test the readies
+  // Hold rst_n low with traffic offered, then access every port in the first cycle its ready is high. With
+  // hold set, the requests are on the ports from inside the reset and must wait for the readies.
+  task automatic core_reset_in_traffic(int low_cycles, bit hold);
+    longint exit;
+    longint first;
+    rst_n_request = 1'b0;
+    run_cycles(3);
+    forget_core_state();
+    run_cycles(low_cycles - 3);
+    traffic_mode = TRAFFIC_NONE;
+    forget_core_state();
+    alloc_queue.delete();
     for (int pipe = 0; pipe < 2; pipe++) begin
-      data_plan[pipe].delete();
-      page_plan[pipe].delete();
+      lookup_held[pipe] = -1;
+      check_held[pipe] = 0;
+      lookup_taken[pipe] = -1;
+      check_taken[pipe] = -1;
     end
+    rob_taken = -1;
+    if (hold) begin
+      $display("BENCH reset: requests on every port held through the reset");
+      send_while_low = 1;
+      offer_every_port();
+      run_cycles(3);
+    end
+    rst_n_request = 1'b1;
+    tick();
+    exit = cycle + 2;
+    $display("BENCH reset: rst_n released in cycle %0d, cycle R is %0d", cycle, exit);
+    if (!hold)
+      offer_every_port();
 
-    // The flush in cycle R removed the stores offered then, so offer them again
-    queue_store({pages[0].ptag, offsets[0]}, 8'h0f, 64'h0f0f_0f0f_0f0f_0f0f, pages[0].ppn, 1, 0, 0);
-    queue_store({pages[1].ptag, offsets[0]}, 8'hf0, 64'hf0f0_f0f0_f0f0_f0f0, pages[1].ppn, 1, 0, 0);
+    // Readies low through cycle R: nothing taken before R + 1, everything in R + 1
+    while (cycle < exit + 1)
+      tick();
+    first = exit + 1;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      if (lookup_taken[pipe] != first)
+        bench_fail($sformatf("lookup on ld%0d taken in cycle %0d, expected R + 1 = %0d", pipe, lookup_taken[pipe], first));
+      if (check_taken[pipe] != first)
+        bench_fail($sformatf("check on lpa%0d taken in cycle %0d, expected R + 1 = %0d", pipe, check_taken[pipe], first));
+    end
+    if (rob_taken != first)
+      bench_fail($sformatf("fence and flush taken in cycle %0d, expected R + 1 = %0d", rob_taken, first));
+    send_while_low = 0;
+
+    // Let the stores finish
     run_cycles(30);
     commit_budget = 2;
     run_cycles(30);
+    if (fence_outstanding != 0)
+      bench_fail("no rob_fence_done for the fence taken in cycle R + 1");
   endtask
 
   // Ring packets every ring cycle: reads, writes of the watermark and passing packets
@@ -2027,14 +2183,42 @@ module stb_tb;
     endcase
   endfunction
 
-  task automatic ring_reset_in_traffic(int low_cycles);
-    $display("BENCH reset: ring reset in traffic");
+  // Ring reset in a stream of packets; with hold, the head packet stays offered through the reset
+  task automatic ring_reset_in_traffic(int low_cycles, bit hold);
+    int waited;
+    if (hold)
+      $display("BENCH reset: ring reset in traffic, a packet held through it");
+    else
+      $display("BENCH reset: ring reset in traffic");
     ring_stream = 1;
     run_cycles(200);
+    ring_send_while_low = hold;
     ring_rst_n_request = 1'b0;
     run_cycles(int'(low_cycles * 10.0 / period_ns));
     ring_rst_n_request = 1'b1;
-    run_cycles(300);
+    waited = 0;
+    while (ring_in_ready !== 1'b0 && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (ring_in_ready !== 1'b0)
+      bench_fail("ring_in_ready did not fall in the ring reset");
+
+    // Without hold, a read of the configuration goes first once the ready rises
+    if (!hold) begin
+      ring_responses.delete();
+      ring_queue.push_front(ring_packet(KIND_READ, NODE, REG_CONFIG, 32'd0));
+    end
+    run_cycles(int'(100.0 / period_ns));
+    if (!hold && (ring_responses.size() == 0 || ring_responses[0] !== ring_packet(KIND_READ_DATA, NODE, REG_CONFIG,
+                                                                                   {20'd0, 4'(u_model.banks), 8'(u_model.entries)})))
+      bench_fail($sformatf("no answer to the configuration read sent when ring_in_ready rose (%0d answers, first %012x)",
+                           ring_responses.size(), ring_responses.size() > 0 ? ring_responses[0] : 48'd0));
+    if (ring_first_after_reset != u_model.ring_rise + 3)
+      bench_fail($sformatf("first packet after the ring reset taken in ring cycle %0d, expected R + 1 = %0d",
+                           ring_first_after_reset, u_model.ring_rise + 3));
+    ring_send_while_low = 0;
+    run_cycles(240);
     ring_stream = 0;
     run_cycles(20);
   endtask
@@ -2052,7 +2236,7 @@ module stb_tb;
       traffic_mode = TRAFFIC_RANDOM;
       ring_write(REG_WATERMARK, round == 0 ? 32'd3 : 32'd1);
       run_cycles(600);
-      core_reset_in_traffic(round == 0 ? 8 : 23);
+      core_reset_in_traffic(round == 0 ? 8 : 23, round == 0);
       if (u_model.count_allocations == 0)
         bench_fail("no store allocated after the core reset");
     end
@@ -2061,9 +2245,9 @@ module stb_tb;
     traffic_mode = TRAFFIC_RANDOM;
     ring_write(REG_WATERMARK, 32'd5);
     ring_write(REG_CONTROL, 32'h1);
-    ring_reset_in_traffic(6);
+    ring_reset_in_traffic(6, 1);
     run_cycles(400);
-    ring_reset_in_traffic(2);
+    ring_reset_in_traffic(2, 0);
     drain_all(3000);
   endtask
 
@@ -2140,6 +2324,22 @@ module stb_tb;
     run_cycles(200);
     ring_stream = 1;
     run_cycles(int'(3000.0 / period_ns));
+
+    // The next node stops taking packets: ring_in_ready falls once the node is full, and nothing is lost
+    $display("BENCH ring: ring_out_ready held low in a stream");
+    for (int stall = 1; stall <= 12; stall += 5) begin
+      run_cycles(int'(30.0 / period_ns));
+      ring_out_stall = stall;
+      run_cycles(int'((stall * 10.0 - 5.0) / period_ns));
+      if (stall > RING_PLACES + 1 && ring_in_ready !== 1'b0)
+        bench_fail($sformatf("ring_in_ready %b after %0d ring cycles of ring_out_ready low", ring_in_ready, stall));
+      run_cycles(int'(100.0 / period_ns));
+    end
+
+    // The next node takes packets at random from here on
+    $display("BENCH ring: ring_out_ready random");
+    ring_out_percent = 60;
+    run_cycles(int'(3000.0 / period_ns));
     ring_stream = 0;
     run_cycles(60);
 
@@ -2202,6 +2402,193 @@ module stb_tb;
     drain_all(1000);
   endtask
 
+
+  // ---------------------------------------------------------------------
+  // Flushes against allocations and against writes still queued
+
+  // Tag of the n-th store of one bank, counted from index 2
+  function automatic logic [7:0] bank_tag(int number);
+    return tag_at(2 + u_model.banks * number, u_model.entries);
+  endfunction
+
+  // Is a store allocated in an earlier cycle and still held
+  function automatic bit allocated_before_now(logic [7:0] tag);
+    return u_model.holds(tag) && u_model.entry[u_model.slot_of(tag)].flush == NEVER
+           && u_model.entry[u_model.slot_of(tag)].alloc <= cycle;
+  endfunction
+
+  logic [20:0] stale_vaddr = {12'h6f1, 9'h1ab};
+
+  // One bank's data and page ports stay busy on pipe 0 while pipe 1 holds writes of the stores a flush removes,
+  // at the head of its queue or behind a live write to the same bank. The flushed tag is allocated again at once,
+  // and its new writes reach the macro before pipe 1 gets the bank, so a stale write that survives lands last.
+  task automatic stale_write_sequence(bit behind_live);
+    int live_writes;
+    logic [7:0] flushed;
+    logic [7:0] youngest;
+    logic [7:0] filler [$];
+    logic [7:0] renewed [$];
+    int count;
+    int waited;
+    bit busy;
+
+    flushed = bank_tag(6);
+    youngest = bank_tag(7);
+    live_writes = behind_live ? 1 : 0;
+    if (behind_live)
+      $display("BENCH flush: stale writes behind a live write, BANKS %0d, flush tag %02x", u_model.banks, flushed);
+    else
+      $display("BENCH flush: stale writes at the queue head, BANKS %0d, flush tag %02x", u_model.banks, flushed);
+
+    // Allocate the old stores up to the second tag after the flushed one in the bank
+    count = tag_distance(8'd0, youngest, u_model.entries) + 1;
+    for (int index = 0; index < count; index++)
+      queue_store({12'h5e0, 9'(index)}, 8'hff, 64'h0d0d_0000_0000_0000 | 64'(index), 44'h5_0000 + 44'(index), 0, 0, 0);
+    waited = 0;
+    while (alloc_queue.size() > 0 && waited < 100) begin
+      tick();
+      waited++;
+    end
+
+    // Write the stores outside the bank, older than the flushed tag
+    for (int index = 0; index < tag_distance(8'd0, flushed, u_model.entries); index++)
+      if (index % u_model.banks != 2) begin
+        queue_data(index % 2, 8'(index), 64'h0d0d_0000_0000_0000 | 64'(index), cycle + 1);
+        queue_page(1 - index % 2, 8'(index), 44'h5_0000 + 44'(index), cycle + 1);
+      end
+    wait_written(200);
+
+    // Pipe 0 streams the bank while pipe 1 queues the flushed store and the next two, after a live write if asked
+    for (int step = 0; step < 3 + live_writes; step++) begin
+      logic [7:0] old_tag;
+      logic [7:0] young_tag;
+      old_tag = bank_tag(3 - live_writes + step);
+      young_tag = (step < live_writes) ? bank_tag(0) : tag_add(flushed, step - live_writes, u_model.entries);
+      queue_data(0, old_tag, 64'h0d0d_0000_0000_0000 | 64'(old_tag), cycle + 1 + step);
+      queue_page(0, old_tag, 44'h5_0000 + 44'(old_tag), cycle + 1 + step);
+      if (step < live_writes) begin
+        queue_data(1, young_tag, 64'h0d0d_0000_0000_0000 | 64'(young_tag), cycle + 1 + step);
+        queue_page(1, young_tag, 44'h5_0000 + 44'(young_tag), cycle + 1 + step);
+      end else begin
+        queue_data(1, young_tag, 64'h5555_5555_0000_0000 | 64'(young_tag), cycle + 1 + step);
+        queue_page(1, young_tag, 44'h5_5500 + 44'(young_tag), cycle + 1 + step);
+      end
+    end
+    run_cycles(2 + live_writes);
+
+    // Flush in the cycle of the last write, with the writes of the removed stores still queued
+    flush_request = 1;
+    flush_request_tag = flushed;
+    tick();
+
+    // Allocate the flushed tags again, pairs from the next cycle on
+    for (int index = 0; index < 3 * u_model.banks; index++)
+      queue_store(index == 0 ? stale_vaddr : {12'h6f0, 9'h100 + 9'(index)}, 8'hff, 64'h0e0e_0000_0000_0000 | 64'(index),
+                  44'h6_0000 + 44'(index), 0, 0, 0);
+
+    // Keep pipe 0 on the bank: new writes of the bank's stores as soon as allocated, old ones in the gaps
+    if (behind_live)
+      filler = '{bank_tag(1)};
+    else
+      filler = '{bank_tag(0), bank_tag(1), bank_tag(2)};
+    renewed = '{bank_tag(6), bank_tag(7), bank_tag(8)};
+    busy = 1;
+    for (int step = 0; step < 20 && renewed.size() > 0; step++) begin
+      logic [7:0] tag;
+      bit fresh;
+      fresh = allocated_before_now(renewed[0]);
+      if (fresh)
+        tag = renewed.pop_front();
+      else if (filler.size() > 0)
+        tag = filler.pop_front();
+      else begin
+        busy = 0;
+        tick();
+        continue;
+      end
+      if (fresh) begin
+        int index;
+        index = tag_distance(flushed, tag, u_model.entries);
+        queue_data(0, tag, 64'h0e0e_0000_0000_0000 | 64'(index), cycle + 1);
+        queue_page(0, tag, 44'h6_0000 + 44'(index), cycle + 1);
+      end else begin
+        queue_data(0, tag, 64'h0d0d_0000_0000_0000 | 64'(tag), cycle + 1);
+        queue_page(0, tag, 44'h5_0000 + 44'(tag), cycle + 1);
+      end
+
+      // Look up the new store of the flushed tag in every cycle once it can be seen
+      if (u_model.holds(flushed) && u_model.entry[u_model.slot_of(flushed)].alloc + 1 <= cycle)
+        queue_load(step % 2, stale_vaddr, 8'hff, 44'h6_0000, current_store_tag(), 0, 1);
+      tick();
+    end
+    if (!busy)
+      $display("BENCH flush: pipe 0 left the bank idle for a cycle");
+
+    // Keep looking up the new store while its writes settle
+    for (int step = 0; step < 8; step++) begin
+      queue_load(step % 2, stale_vaddr, 8'hff, 44'h6_0000, current_store_tag(), 0, 1);
+      tick();
+    end
+
+    // Write the rest of the new stores and the old ones still missing, then drain everything
+    for (int index = 0; index < 3 * u_model.banks; index++) begin
+      logic [7:0] tag;
+      tag = tag_add(flushed, index, u_model.entries);
+      if (int'(tag[6:0]) % u_model.banks != 2) begin
+        queue_data(1, tag, 64'h0e0e_0000_0000_0000 | 64'(index), cycle + 1);
+        queue_page(1, tag, 44'h6_0000 + 44'(index), cycle + 1);
+      end
+    end
+    foreach (filler[index]) begin
+      queue_data(0, filler[index], 64'h0d0d_0000_0000_0000 | 64'(filler[index]), cycle + 1);
+      queue_page(0, filler[index], 44'h5_0000 + 44'(filler[index]), cycle + 1);
+    end
+    wait_written(200);
+    dr_ready_mode = 1;
+    commit_and_drain(600);
+    run_cycles(HOLD + 8);
+  endtask
+
+  // Reset the core between directed sequences
+  task automatic restart_core();
+    traffic_mode = TRAFFIC_NONE;
+    alloc_queue.delete();
+    forget_core_state();
+    rst_n_request = 1'b0;
+    run_cycles(5);
+    forget_core_state();
+    rst_n_request = 1'b1;
+    run_cycles(4);
+  endtask
+
+  task automatic test_flush();
+    build_pool();
+    dr_ready_mode = 0;
+    stale_write_sequence(0);
+    $display("BENCH flush: %0d stores drained, %0d lookups", u_model.count_handshakes, u_model.count_lookups);
+
+    // Start again from tag 0 for the second arrangement
+    restart_core();
+    dr_ready_mode = 0;
+    stale_write_sequence(1);
+    $display("BENCH flush: %0d stores drained, %0d lookups", u_model.count_handshakes, u_model.count_lookups);
+
+    // Random traffic with many flushes, in the cycles of allocations and beyond tail
+    $display("BENCH flush: random traffic with frequent flushes");
+    percent_flush = 5;
+    percent_flush_beyond = 30;
+    percent_store = 50;
+    percent_pair = 60;
+    dr_ready_mode = 2;
+    dr_ready_percent = 90;
+    traffic_mode = TRAFFIC_RANDOM;
+    for (int part = 0; part < 3; part++) begin
+      run_cycles(800);
+      $display("BENCH flush: cycle %0d, %0d stores drained, %0d lookups, %0d values compared",
+               cycle, u_model.count_handshakes, u_model.count_lookups, u_model.count_e2e);
+    end
+    drain_all(3000);
+  endtask
 
   // ---------------------------------------------------------------------
   // Case files named in tests/cases/index.txt
@@ -2423,6 +2810,7 @@ module stb_tb;
       "reset": test_reset();
       "ring": test_ring();
       "cases": test_cases();
+      "flush": test_flush();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -15,6 +15,7 @@ package stb_tb_pkg;
   localparam int LOOKUP_LATENCY = 6;
   localparam int CHECK_LATENCY = 5;
   localparam int RING_LATENCY = 2;
+  localparam int RING_PLACES = 3;
   localparam int QUEUE_PLACES = 4;
   localparam int CHECK_DELAY_LIMIT = 4;
   localparam int L1_DELAY = 4;
@@ -139,6 +140,9 @@ package stb_tb_pkg;
   // Port values of one clk cycle, inputs as driven and outputs as sampled
   typedef struct {
     bit          rst_n;
+    logic        ld_ready [2];
+    logic        lpa_ready [2];
+    logic        rob_ready;
     bit          ld_valid [2];
     logic [20:0] ld_vaddr [2];
     logic [7:0]  ld_mask [2];
@@ -192,8 +196,10 @@ package stb_tb_pkg;
     bit          in_valid;
     logic [47:0] in_data;
     logic [6:0]  node_id;
+    logic        in_ready;
     logic        out_valid;
     logic [47:0] out_data;
+    bit          out_ready;
   } ring_sample_t;
 
 endpackage
