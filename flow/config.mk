@@ -35,9 +35,9 @@ export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # Floorplan
-# The core holds the placed area of the 81-entry design at 48% and 1.4:1 (475 rows of 3,325 sites).
-export DIE_AREA  ?= 0 0 181.71 130.41
-export CORE_AREA ?= 1.08 1.08 180.63 129.33
+# The core holds the routed area of the 81-entry design at about 48% and 1.4:1 (509 rows of 3,579 sites).
+export DIE_AREA  ?= 0 0 195.426 139.59
+export CORE_AREA ?= 1.08 1.08 194.346 138.51
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -59,8 +59,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 
 # Clock tree
+# SLVT clock buffers take the slow-corner insertion from about 357 to 321 ps (the specification's limit
+# is 350), for about 1,700 cells of the SLVT share.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_LIB_NAME           = asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+# Global routing still found 1,148 hold misses in run r06 after this margin, so it stays at 15 ps.
 export HOLD_SLACK_MARGIN      = 15
 
 # Finishing
