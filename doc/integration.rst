@@ -17,9 +17,9 @@ Block
 Item                            Value
 =============================== ==============================================
 Outline                         Rectangle, 1.4:1, at 48% utilization: die
-                                181.71 x 130.41 um, core 179.55 x 128.25 um
-                                with a 1.08 um margin. Sized from the placed
-                                area of the 81-entry design.
+                                195.43 x 139.59 um, core 193.27 x 137.43 um
+                                with a 1.08 um margin. Sized from the area
+                                of the 81-entry design after global route.
 Entries                         81, in three banks
 Macros                          15 ``fakeregfile_32x46``
 Signal layers                   M1 to M7 (the block routes on M2 to M7)
@@ -106,11 +106,13 @@ In shift mode every scan port has 3,000 ps on its clock. In functional mode
 ``scan_en`` must be held low.
 
 Every input reaches a register before any logic, and every output leaves a
-register, with one exception. ``dr_ready`` drives the load enable of the
+register, with two exceptions. ``dr_ready`` drives the load enable of the
 drain output registers and the drain pointer directly, because a registered
 ready would send each store twice or halve the drain rate. The L1 must
 therefore deliver ``dr_ready`` within its 470 ps budget, and no path runs
-from ``dr_ready`` to an output in the same cycle.
+from ``dr_ready`` to an output in the same cycle. ``ring_out_ready`` drives
+the hold of the ring output register and the node's skid buffer in the same
+way, within its 4,000 ps budget on ``ring_clk``.
 
 Drive and load are modelled with a BUFx4 (LVT) on every input and 5 fF on
 every output.
@@ -131,8 +133,8 @@ South, west half   ``ring_``, ``clk``, ``rst_n``, ``ring_clk``,    M5, M7
 South, east half   Free in the base, ``dr_`` in the revision       M5, M7
 ================== =============================================== ========
 
-The pin counts are 446 on the west edge, 347 on the north edge, 130 for the
-drain link and 128 on the west half of the south edge. The pins of each
+The pin counts are 450 on the west edge, 350 on the north edge, 130 for the
+drain link and 130 on the west half of the south edge. The pins of each
 stretch are spread evenly over it, 2 um in from its ends, and alternate
 between its two layers. They come in this order:
 
