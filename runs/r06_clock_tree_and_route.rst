@@ -6,7 +6,11 @@ the tree (the constraints read again with the tree built, so the port
 budgets count from the mean clock arrival), global route with its repair,
 at ``NUM_CORES = 8``. Detailed routing then ran for 70 minutes and had
 reached 80% of its first iteration, with 21,744 violations open and 20 GB
-of memory, when it was stopped. Its result is not recorded.
+of memory, when it was stopped. Its result is not recorded. A second
+detailed route of the same database, also at 8 threads, finished its first
+iteration in 74 minutes with 34,217 violations, and had reached 60% of the
+second with 20,508 open after nearly three hours, when it was stopped in
+favour of run r07.
 
 ======================================== ============== ============== ==============
 Figure                                   Placement      Clock tree     Global route

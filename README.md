@@ -2,38 +2,40 @@
 
 Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server core, one instance per core. Two store-address pipes allocate entries in program order, two store-data and two store-physical-page pipes fill them, two load pipes forward bytes from the youngest older matching store before translation, and two check pipes squash a load whose forward was wrong or that missed an older store through a synonym. Committed stores drain in order to the L1 data cache, one per cycle. The block is the Verilog module `stb`, implemented flat in ASAP7 at 850 MHz with OpenROAD-flow-scripts: 81 entries in three banks of five `fakeregfile_32x46` macros (15 in all).
 
-![Placed design, run r05: entry array (blue), lookup pipes (orange), check pipes (red), write pipe (green), drain (brown), ring node (pink), other logic (grey), macros (black)](doc/images/stb_placed.png)
+![Design after global route, run r07: entry array (blue), lookup pipes (orange), check pipes (red), write pipe (green), drain (brown), ring node (pink), other logic (grey), macros (black)](doc/images/stb_placed.png)
 
-The block is **not signed off**. Its placement (run r05) has been taken through the clock tree and global route (run r06) with setup met on estimated parasitics; detailed routing, the GDS and a full `signoff run` are not finished. The RTL is frozen at commit `e0bf66e`.
+The block is **not signed off**. The current RTL (commit `8653560`) has been taken through placement, the clock tree and global route (run r07, flow of commit `8265e01`) with setup met on estimated parasitics; detailed routing, the GDS and a full `signoff run` are not finished. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section: a flush takes the allocations of its cycle first, every input interface has a registered ready, and the ring link has flow control.
+
+The block is flat, so sign-off's timing of it is the flat timing; there is no hierarchy to time across.
 
 ## Targets and results
 
-Figures come from the runs named, all on the RTL of commit `e0bf66e`, and are recorded in [runs/](runs/runs.rst). Slack figures are the flow's, with parasitics estimated from placement or global route, not sign-off figures.
+Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07 on the RTL of commit `8653560`, earlier runs on that of commit `e0bf66e`. Slack figures are the flow's, with parasitics estimated from placement or global route, not sign-off figures.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz (1.176 ns) | WNS 0.0 ps, TNS 0 after global route; -24.1 ps at placement | runs r06, r05 |
-| Hold at FF, 8 ps uncertainty | met | repaired in the flow with a 15 ps margin (4,891 hold buffers); not yet judged by sign-off | run r06 |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz (1.176 ns) | WNS +0.3 ps, TNS 0 after global route; +6.2 ps at placement | run r07 |
+| Hold at FF, 8 ps uncertainty | met | repaired in the flow with a 15 ps margin (2,268 hold buffers); not yet judged by sign-off | run r07 |
 | Ring clock, asynchronous | 100 MHz | met (slack above 5.7 ns at placement) | run r03 |
 | Port budgets | per edge, as specified | constraints pass `signoff --early` (sdc, constrained, exceptions) | `make ci-flow` |
-| SLVT share | at most 25% of cells | 0.6% (443 of 78,218 cells) | run r06, `scripts/slvt_share.tcl` |
-| Clock skew | 80 ps | 66.3 ps SS, 58.2 ps TT, 62.7 ps FF, macro clock pins included | run r06, `scripts/clock_skew.tcl` |
-| Insertion delay | 350 ps | **378.3 ps at SS** (open), 293.6 ps TT, 246.2 ps FF | run r06 |
-| Idle standard-cell power | at most 15% of full load | 13.2% (3.97 of 30.03 mW at TT) on the clock-tree netlist | run r06, `scripts/idle_power.tcl` |
-| Outline | rectangle 1.4:1 at 48% | core 179.55 x 128.25 um (1.400); 48.0% placed, **54.8% after hold buffers** (open) | runs r05, r06, `scripts/outline.tcl` |
+| SLVT share | at most 25% of cells | 3.0% (2,148 of 70,758 cells, most of them clock buffers) | run r07, `scripts/slvt_share.tcl` |
+| Clock skew | 80 ps | 56.2 ps SS, 49.7 ps TT, 47.1 ps FF, macro clock pins included, wires estimated | run r07, `scripts/clock_skew.tcl` |
+| Insertion delay | 350 ps | 344.6 ps SS, 273.5 ps TT, 237.7 ps FF, wires estimated | run r07 |
+| Idle standard-cell power | at most 15% of full load | 13.2% (3.97 of 30.03 mW at TT) on the clock-tree netlist of r06; not yet measured on r07 | run r06, `scripts/idle_power.tcl` |
+| Outline | rectangle 1.4:1 at 48% | core 193.27 x 137.43 um (1.400); 42.3% placed, 46.2% after global route | run r07, `scripts/outline.tcl` |
 | Pin sides | load pipes west, store pipes north, drain east, ring and clocks south | placed so | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, global route overflow 0; mesh on M8/M9 | run r06 |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, global route overflow 0; mesh on M8/M9 | run r07 |
 | Static IR drop | 3% per rail at 1.0 mW per macro | not measured | |
-| Size | about 48,000 placed cells | 65,263 after synthesis, 78,218 after global route, at the smallest legal entry count (81) (open) | runs r05, r06 |
+| Size | about 48,000 placed cells | 66,437 after synthesis, 70,758 after global route, at the smallest legal entry count (81) (open) | run r07 |
 | Throughput | 2 store writes, 2 lookups, 1 drain per cycle | 2.0, 2.0, 1.0 | bench run `test=workload` |
 | Bench, coverage, mutants | pass | pass | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is open
 
-- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, equivalence, gate-level simulation). Until it has run, no miss of those checks is listed in `signoff/pending`.
-- Insertion delay at SS (378.3 ps against 350): the tree builder balances the register tree against the clock-gate branches with about 130 ps of delay buffers at its root.
-- Utilization after hold repair (54.8% against 48% plus or minus 3): about 4,900 hold buffers, most on scan paths between chain neighbours on different clock leaves. Stitching the chains by clock leaf, and sizing the outline from the routed area, are the next steps.
-- Size: about 30% more cells than the planned 48,000 even at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
+- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, equivalence, gate-level simulation). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL.
+- `make signoff` has not yet run from a clean checkout to its end; the stages ran one by one in the runs named.
+- Insertion delay at SS passes by 5 ps on estimated wires and must be read again on the extracted layout.
+- Size: about 38% more cells than the planned 48,000 after synthesis, and 47% more after global route, even at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
 - The own scripts' misses stand in `signoff/pending` under their make target names.
 
 ## Using the repository
