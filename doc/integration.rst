@@ -133,7 +133,7 @@ South, west half   ``ring_``, ``clk``, ``rst_n``, ``ring_clk``,    M5, M7
 South, east half   Free in the base, ``dr_`` in the revision       M5, M7
 ================== =============================================== ========
 
-The pin counts are 450 on the west edge, 350 on the north edge, 130 for the
+The pin counts are 450 on the west edge, 348 on the north edge, 130 for the
 drain link and 130 on the west half of the south edge. The pins of each
 stretch are spread evenly over it, 2 um in from its ends, and alternate
 between its two layers. They come in this order:

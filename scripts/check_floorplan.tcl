@@ -76,8 +76,11 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# Judge only the upper bound before the tree
+# The outline holds its target on the routed design, which scripts/outline.tcl judges. The tree and the
+# hold buffers only add cells, so a placement above the upper bound cannot come back into it.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] [format "utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2; target %.0f%% within %.0f points)" $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+judge [expr {$utilization <= $utilization_target + $utilization_tolerance}] [format "utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2; at most %.0f%% before the tree, %.0f%% within %.0f points when routed)" $utilization $cell_area $macro_area [expr {$utilization_target + $utilization_tolerance}] $utilization_target $utilization_tolerance]
 
 # Macros by bank and role
 puts "Macros"
