@@ -21,7 +21,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07
 | SLVT share | at most 25% of cells | 3.0% (2,148 of 70,758 cells, most of them clock buffers) | run r07, `scripts/slvt_share.tcl` |
 | Clock skew | 80 ps | 56.2 ps SS, 49.7 ps TT, 47.1 ps FF, macro clock pins included, wires estimated | run r07, `scripts/clock_skew.tcl` |
 | Insertion delay | 350 ps | 344.6 ps SS, 273.5 ps TT, 237.7 ps FF, wires estimated | run r07 |
-| Idle standard-cell power | at most 15% of full load | 13.2% (3.97 of 30.03 mW at TT) on the clock-tree netlist of r06; not yet measured on r07 | run r06, `scripts/idle_power.tcl` |
+| Idle standard-cell power | at most 15% of full load | **15.9%** (5.27 of 33.03 mW at TT) on the global-route netlist (open); 13.2% on r06 | run r07, `scripts/idle_power.tcl` |
 | Outline | rectangle 1.4:1 at 48% | core 193.27 x 137.43 um (1.400); 42.3% placed, 46.2% after global route | run r07, `scripts/outline.tcl` |
 | Pin sides | load pipes west, store pipes north, drain east, ring and clocks south | placed so | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, global route overflow 0; mesh on M8/M9 | run r07 |
@@ -35,6 +35,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07
 - Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, equivalence, gate-level simulation). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL.
 - `make signoff` has not yet run from a clean checkout to its end; the stages ran one by one in the runs named.
 - Insertion delay at SS passes by 5 ps on estimated wires and must be read again on the extracted layout.
+- Idle power (15.9% against 15%): in idle, 237 BUFx24 SLVT buffers of the tree above the clock gates still toggle and draw 4.2 of the 5.3 mW. The tree builder chose BUFx24 everywhere; smaller clock buffers above the gates are the next trial.
 - Size: about 38% more cells than the planned 48,000 after synthesis, and 47% more after global route, even at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
 - The own scripts' misses stand in `signoff/pending` under their make target names.
 
