@@ -63,10 +63,14 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 # is 350), for about 1,700 cells of the SLVT share.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_LIB_NAME           = asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
+# Left to itself the tree builder used BUFx24 throughout, and the 237 of them above the clock gates drew
+# 4.2 mW in idle (15.9% idle power). BUFx8 and BUFx12f gave 11.4%, and 309 ps of insertion against 345.
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Global route
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
 # Global routing still found 1,148 hold misses in run r06 after this margin, so it stays at 15 ps.
 export HOLD_SLACK_MARGIN      = 15

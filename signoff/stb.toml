@@ -3,9 +3,13 @@
 include = "signoff/stb.limits.toml"
 design = "design.json"
 
+# The final database by default; an earlier stage's netlist can be judged with -D stage=5_1_grt
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/stb/results/asap7/stb/base/1_2_yosys.v"
-odb = "build/stb/results/asap7/stb/base/6_final.odb"
+odb = "build/stb/results/asap7/stb/base/$stage.odb"
 gds = "build/stb/results/asap7/stb/base/6_final.gds"
 
 # The flow times scan enable free; sign-off holds it low in function mode
@@ -75,3 +79,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["dr_addr[0]", "dr_addr[1]", "dr_addr[2]"]
+reason = "the drain link carries doubleword addresses, so the interface fixes bits 2 to 0 at zero"
