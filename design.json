@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=ring",
       "+test=cases",
-      "+test=flush"
+      "+test=flush",
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

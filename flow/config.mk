@@ -70,7 +70,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Global route
-export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
 # Global routing still found 1,148 hold misses in run r06 after this margin, so it stays at 15 ps.
 export HOLD_SLACK_MARGIN      = 15

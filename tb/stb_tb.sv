@@ -838,13 +838,16 @@ module stb_tb;
     if (rob_go && (rob_commit_count != 2'd0 || rob_flush_valid || rob_fence_valid))
       rob_taken = cycle;
 
+    // Retire fences on a done pulse before counting this cycle's fence
+    // A pulse answers only fences of earlier cycles, because the pulse of a
+    // fence comes two cycles after it at the earliest.
+    if (rob_fence_done === 1'b1 && fence_outstanding > 0)
+      fence_outstanding = 0;
     if (rob_go) begin
       commit_budget -= commit_now_count;
       if (fence_request)
         fence_outstanding++;
     end
-    if (rob_fence_done === 1'b1 && fence_outstanding > 0)
-      fence_outstanding = 0;
     if (rob_go)
       fence_request = 0;
 
