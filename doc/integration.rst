@@ -17,7 +17,7 @@ Block
 Item                            Value
 =============================== ==============================================
 Outline                         Rectangle, 1.4:1, at 48% utilization: die
-                                195.43 x 139.59 um, core 193.27 x 137.43 um
+                                188.62 x 134.73 um, core 186.46 x 132.57 um
                                 with a 1.08 um margin. Sized from the area
                                 of the 81-entry design after global route.
 Entries                         81, in three banks

@@ -495,14 +495,14 @@ Floorplan
 ---------
 
 The core is a rectangle with an aspect ratio of 1.4:1 at 48% utilization,
-193.27 x 137.43 um at 81 entries in three banks (derived under
+186.46 x 132.57 um at 81 entries in three banks (derived under
 `Floorplan area`_). The scripts find
 macros, banks and pins by query, so three or four banks are placed without
 edits.
 
 The floorplan follows the data flow. The load addresses enter from the west,
 the store fields from the north, and the drain leaves at the south-east.
-The die is 195.43 x 139.59 um, with a 1.08 um margin (four rows) around
+The die is 188.62 x 134.73 um, with a 1.08 um margin (four rows) around
 the core.
 
 .. list-table::
@@ -672,11 +672,13 @@ whole sites (3,325) and rows (475). Run r05 placed the RTL on this outline
 at 48.0%, but the clock tree and the hold buffers then took it to 54.8%
 after global route (run r06, 12,624 um² with macros and taps), outside the
 48% plus or minus 3 points that the outline must hold on the routed
-design. The outline is therefore sized from the area after global route:
-12,624 um² at 48% needs 26,300 um², and 509 rows of 3,579 sites give a
-core of 193.27 x 137.43 um (26,560 um²) inside a die of 195.43 x 139.59
-um, at 1.400:1. The current RTL places on it at 42.3% (run r07), and the
-tree and hold buffers are expected to bring it near 47%.
+design. The outline is therefore sized from the area after global route.
+Run r07 (current RTL, BUFx24 clock tree) took 12,274 um² on a core of
+193.27 x 137.43 um, 46.2%. Run r08 (BUFx8 and BUFx12f clock buffers, fewer
+hold buffers) took 11,861 um² on the same core, 44.7%, just under the
+band. At 48%, 11,861 um² needs 24,710 um², and 491 rows of 3,453 sites
+give a core of 186.46 x 132.57 um (24,719 um²) inside a die of 188.62 x
+134.73 um, at 1.400:1. No run has yet placed the design on this outline.
 
 Macro band heights
 ~~~~~~~~~~~~~~~~~~
@@ -685,7 +687,7 @@ The macro pins are on one side only, so a pair placed back to back has its
 two pin faces outward and needs no channel between the two halves. A pair is
 6.08 + 4 + 6.08 = 16.16 um wide and 16.8 um high. Stacked one by one with
 20 um channels, the six forward macros would need 6 x 16.8 + 5 x 20 = 200.8
-um of the 137.43 um edge. The bands in the floorplan are:
+um of the 132.57 um edge. The bands in the floorplan are:
 
 =============================== ====================== ======================
 Band                            Three banks            Four banks
@@ -702,7 +704,7 @@ The forward channels are 20 um wide when the stack fits with 6 um to spare
 at the top and at the bottom, and narrower otherwise. At four banks they
 shrink to about 16.35 um in this outline. Wires from the west pins can also
 pass over the macros on M5 to M7, since the macros block only M1 to M4. The
-drain column at four banks needs 113.2 um, which fits the 137.43 um core
+drain column at four banks needs 113.2 um, which fits the 132.57 um core
 height.
 
 The west band is about 45 um wide: 10 um from the edge to the pair for the

@@ -35,9 +35,9 @@ export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # Floorplan
-# The core holds the routed area of the 81-entry design at about 48% and 1.4:1 (509 rows of 3,579 sites).
-export DIE_AREA  ?= 0 0 195.426 139.59
-export CORE_AREA ?= 1.08 1.08 194.346 138.51
+# The core holds the routed area of the 81-entry design at about 48% and 1.4:1 (491 rows of 3,453 sites).
+export DIE_AREA  ?= 0 0 188.622 134.73
+export CORE_AREA ?= 1.08 1.08 187.542 133.65
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

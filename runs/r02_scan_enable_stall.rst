@@ -16,17 +16,17 @@ The scan replacement script had tied all 9,400 scan-enable pins to
 single net took the time. The pins now stay open until the chains are
 stitched after global placement, and the first repair took about 3 minutes.
 
-=================================== ============ ============
-Figure                              Before       After
-=================================== ============ ============
-Timing-driven repair, first pass    25 min +     3 min
+=================================== ============= ============
+Figure                              Before        After
+=================================== ============= ============
+Timing-driven repair, first pass    25 min +      3 min
 Cells after detailed placement      (not reached) 70,793
 Standard-cell area                  (not reached) 9,849 um2
 Utilization                         (not reached) 45%
 WNS at SS, ideal clocks             (not reached) +11.2 ps
 TNS at SS                           (not reached) 0
 Worst hold at FF, ideal clocks      (not reached) -0.7 ps
-=================================== ============ ============
+=================================== ============= ============
 
 The worst setup endpoints were the write data pins of
 ``gen_bank[0].u_bank.u_forward_lo.u_macro``. Global placement took 14

@@ -1,5 +1,5 @@
 r05: placement at 81 entries, LVT synthesis, write issue registers
-=================================================================
+==================================================================
 
 The RTL with the write-pipe issue registers (r03's fix) was synthesized
 with LVT cells only and placed on the final outline, a 179.55 x 128.25 um

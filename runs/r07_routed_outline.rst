@@ -66,6 +66,37 @@ Skew (limit 80 ps)      56.2 ps        49.7 ps        47.1 ps
 Insertion (limit 350)   344.6 ps       273.5 ps       237.7 ps
 ======================= ============== ============== ==============
 
+Idle standard-cell power at TT on the global-route netlist is 5.27 mW
+against 33.03 mW at full load, 15.9%, over the 15% limit (r06: 13.2%). In
+idle the clock draws 4.56 mW, and 4.18 mW of it is in 237 BUFx24 SLVT
+buffers of the tree above the clock gates, which keep toggling. The tree
+builder picked BUFx24 for all 1,611 of its buffers.
+
+Sign-off's logic checks on the global-route netlist (``signoff run
+signoff/stb.toml -D stage=5_1_grt --only equiv,rtl,structure,crossings``,
+a stand-in for the final netlist, which detailed routing does not change):
+
+============ ======== ===========================================================
+Check        Verdict  Note
+============ ======== ===========================================================
+equiv        pass     compared with ``scan_en`` = 0, scan outputs left out
+rtl          pass     481 of 29,140 compare points rest on 20,000 random cycles
+crossings    pass     7 of 7 items
+structure    fail     ``dr_addr[2:0]`` constant; the interface fixes them at zero,
+                      and the configuration now lists them under ``[[allow]]``
+============ ======== ===========================================================
+
+Gate-level simulation of the same netlist (``--only gatesim``) passed 19
+of 20 items. The run ``test=random +seed=1`` from random start 1 ended with
+``buffer not empty after the final fence (oldest 22 tail 38)``. The fault
+was the testbench's: the done pulse of an earlier fence came in the cycle
+of its final fence and was counted for it, so it stopped waiting 40 cycles
+later while the drain still had 22 stores to send. Which start shows it
+depends on the phase of the ring-to-core exchange, whose synchronizer
+flops have no reset; the RTL shows the same from Verilator seeds 3, 5 and
+6. The bench now retires fences on a pulse before it counts the cycle's
+new fence, and a run from random start 3 was added to the bench's runs.
+
 What is open
 ------------
 
