@@ -106,6 +106,21 @@ What is open
 * The clock-tree stage's own report (``4_cts_final.rpt``) is written before
   the repair hook runs and shows -144 ps. The figures above are the
   repair's final lines.
-* Detailed routing of r07 started at ``NUM_CORES = 12``. Detailed routing of
-  r06 was stopped in its second iteration (20,508 violations open after nearly
-  3 hours at 8 threads) in favour of this run.
+* Detailed routing of r07 at ``NUM_CORES = 12`` finished its first pass
+  in 57 minutes with 37,684 markers, two thirds of them on M2 (10,137
+  end-of-line keep-out, 4,110 short, 3,970 recheck, 2,172 end-of-line and
+  1,049 spacing markers). It was stopped at 60% of its second pass (22,594
+  markers) after 2 hours 10 minutes, since it could not end in time and
+  r08 had replaced its clock tree. Detailed routing of r06 had been
+  stopped in its second pass as well (20,508 markers after nearly 3 hours
+  at 8 threads) in favour of this run.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 37684.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   2172      0    684      0    451      0     44
+    Metal Spacing       92   1049      0   2285      0   1058      0    124
+    Recheck             11   3970      0   2455      0    651      0    158
+    Short                0   4110    153   1063     29   1013     25    121
+    eolKeepOut           0  10137      0   2255      0   1975      0    181

@@ -33,7 +33,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07
 
 ## What is open
 
-- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, gate-level simulation on the final netlist). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing is slow on this design: r07's first pass took 57 minutes at 12 threads and left 37,684 markers, most of them on M2, where the cell pins are reached. Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL. The next run places the design on the resized outline and keeps global routes off M2 (adjustments of 0.5 on M2 and 0.35 on M3).
+- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, gate-level simulation on the final netlist). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing is slow on this design: r07's first pass took 57 minutes at 12 threads and left 37,684 markers, most of them on M2, where the cell pins are reached, and it was stopped at 60% of its second pass (22,594 markers). Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL. The next run places the design on the resized outline and keeps global routes off M2 (adjustments of 0.5 on M2 and 0.35 on M3).
 - `make signoff` has not yet run from a clean checkout to its end; the stages ran one by one in the runs named.
 - Outline: r08's smaller tree took the area after global route to 44.7% of the old core. The committed outline is sized from it and has not been run.
 - Skew, insertion and idle power must be read again on the extracted layout.
