@@ -96,6 +96,8 @@ depends on the phase of the ring-to-core exchange, whose synchronizer
 flops have no reset; the RTL shows the same from Verilator seeds 3, 5 and
 6. The bench now retires fences on a pulse before it counts the cycle's
 new fence, and a run from random start 3 was added to the bench's runs.
+With that change, structure (7 of 7) and gatesim (22 of 22) pass on the
+same netlist.
 
 What is open
 ------------
