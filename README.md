@@ -21,7 +21,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07
 | SLVT share | at most 25% of cells | 3.2% (2,240 of 70,556 cells, most of them clock buffers) | run r09, `scripts/slvt_share.tcl` |
 | Clock skew | 80 ps | 56.7 ps SS, 47.2 ps TT, 43.2 ps FF, macro clock pins included, wires estimated | run r09, `scripts/clock_skew.tcl` |
 | Insertion delay | 350 ps | 321.4 ps SS, 245.1 ps TT, 204.8 ps FF, wires estimated | run r09 |
-| Idle standard-cell power | at most 15% of full load | 11.4% (3.08 of 26.97 mW at TT) on the clock-tree netlist; 15.9% with r07's BUFx24 tree | run r08, `scripts/idle_power.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.4% (3.33 of 26.80 mW at TT) on the global-route netlist; 15.9% with r07's BUFx24 tree | run r09, `scripts/idle_power.tcl` |
 | Outline | rectangle 1.4:1 at 48% | core 186.46 x 132.57 um, die 1.400:1; 47.8% after global route | run r09, `scripts/outline.tcl` |
 | Pin sides | load pipes west, store pipes north, drain east, ring and clocks south | placed so | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, global route overflow 0; mesh on M8/M9 | run r09 |
