@@ -39,7 +39,7 @@ Insertion (limit 350)   321.4 ps       245.1 ps       204.8 ps
 
 The outline script passes on the global-route database (47.8%, die
 1.400:1), and so do the SLVT share (3.2%) and the idle power at TT (3.33
-of 26.80 mW, 12.4%, with wires estimated from global placement).
+of 26.80 mW, 12.4%, with wires estimated from placement).
 
 What is open
 ------------
