@@ -48,5 +48,18 @@ What is open
   r07's placement. The clock pads in front of 29 early gates and the new
   placement both changed; which of them removed the port-input hold
   buffers was not examined.
-* Detailed routing, fill, the GDS and the full sign-off run have not run
-  on r09.
+* Detailed routing of r09 at ``NUM_CORES = 12`` was run for its first pass
+  only, to judge the M2 adjustment, and then stopped. The pass took 56
+  minutes and left 26,664 markers against r07's 37,684, and 13,326 on M2
+  against 21,438. Fill, the GDS and the full sign-off run have not run on
+  r09.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 26664.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1090      0    272      0    338      0     47
+    Metal Spacing      101    545      0   1579      0   1087      0    240
+    Recheck             20   3660      0   2476      0    912      0    300
+    Short                0   1677     69    476     23    973     39    226
+    eolKeepOut           0   6354      0    922      0   1576      0    222

@@ -33,7 +33,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07
 
 ## What is open
 
-- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, gate-level simulation on the final netlist). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing is slow on this design: r07's first pass took 57 minutes at 12 threads and left 37,684 markers, most of them on M2, where the cell pins are reached, and it was stopped at 60% of its second pass (22,594 markers). Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL. Run r09 keeps global routes off M2 (adjustments of 0.5 on M2 and 0.35 on M3, 27% less demand on M2 than r07); its effect on detailed routing is not measured yet.
+- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, gate-level simulation on the final netlist). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing is slow on this design: r07's first pass took 57 minutes at 12 threads and left 37,684 markers, most of them on M2, where the cell pins are reached, and it was stopped at 60% of its second pass (22,594 markers). Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL. Run r09 keeps global routes off M2 (adjustments of 0.5 on M2 and 0.35 on M3, 27% less demand on M2 than r07); its first detailed-route pass (56 minutes at 12 threads, then stopped) left 26,664 markers against r07's 37,684, and 38% fewer on M2.
 - `make signoff` has not yet run from a clean checkout to its end; the stages ran one by one in the runs named.
 - Skew, insertion and idle power must be read again on the extracted layout.
 - Size: about 38% more cells than the planned 48,000 after synthesis, and 47% more after global route, even at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
