@@ -54,6 +54,28 @@ route: cts
 finish: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" finish
 
+# Timing ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive
+# repair_timing, then only the changed nets are routed again (flow/eco.tcl), and the flow's final
+# report and GDS steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
+ECO_SOURCE      = $(abspath $(BUILD))/results/asap7/stb/base
+ECO_SPEF        = $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
+ECO_HOLD_MARGIN = 5
+ECO_VARS        = $(BUILD)/objects/asap7/stb/eco/vars.sh
+
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory VARIANT=eco eco-stage
+
+.PHONY: eco-stage
+eco-stage:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
+	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
+	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  bash -c 'set -o pipefail; . $(ECO_VARS) && openroad -no_init -no_splash -exit -threads $$NUM_CORES flow/eco.tcl \
+	  2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_report do-gds
+
 # Early sign-off and floorplan check on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
 FLOW_VARS = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
@@ -138,8 +160,10 @@ ci:
 	[ "$$failed" -eq 0 ]
 
 # Full sign-off from a clean checkout: the layout to GDS, the signoff command and the own scripts
+# The own scripts read the parasitics that the signoff command extracted, one file per corner.
+SIGNOFF_SPEF = build/signoff/stb/parasitics/{corner}.spef
 signoff: finish
 	signoff run signoff/stb.toml -j 8; status=$$?; \
-	$(MAKE) --no-print-directory check-own; own=$$?; \
+	$(MAKE) --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
 	echo "signoff: command exit $$status, own scripts exit $$own"; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -3,14 +3,16 @@
 include = "signoff/stb.limits.toml"
 design = "design.json"
 
-# The final database by default; an earlier stage's netlist can be judged with -D stage=5_1_grt
+# The final database by default; an earlier stage's netlist can be judged with -D stage=5_1_grt,
+# and the timing ECO's result (make eco) with -D variant=eco
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/stb/results/asap7/stb/base/1_2_yosys.v"
-odb = "build/stb/results/asap7/stb/base/$stage.odb"
-gds = "build/stb/results/asap7/stb/base/6_final.gds"
+odb = "build/stb/results/asap7/stb/$variant/$stage.odb"
+gds = "build/stb/results/asap7/stb/$variant/6_final.gds"
 
 # The flow times scan enable free; sign-off holds it low in function mode
 [[mode]]
