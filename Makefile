@@ -60,6 +60,7 @@ finish: route
 ECO_SOURCE      = $(abspath $(BUILD))/results/asap7/stb/base
 ECO_SPEF        = $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
 ECO_HOLD_MARGIN = 5
+ECO_THREADS     = 8
 ECO_VARS        = $(BUILD)/objects/asap7/stb/eco/vars.sh
 
 .PHONY: eco
@@ -72,7 +73,8 @@ eco-stage:
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  bash -c 'set -o pipefail; . $(ECO_VARS) && openroad -no_init -no_splash -exit -threads $$NUM_CORES flow/eco.tcl \
+	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl \
 	  2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_report do-gds
 
@@ -106,7 +108,7 @@ FINAL ?= $(RESULTS)/6_final.odb
 SPEF  ?=
 OPENROAD_CHECK = timeout 5400 openroad -no_init -no_splash -exit
 
-.PHONY: check-slvt check-skew check-power check-scan check-reset check-outline check-own picture ci ci-function
+.PHONY: check-slvt check-skew check-power check-scan check-reset check-outline check-own picture routed-picture ci ci-function
 
 check-slvt:
 	CHECK_DB=$(FINAL) $(OPENROAD_CHECK) scripts/slvt_share.tcl
@@ -137,6 +139,10 @@ picture:
 
 PICTURE_DB ?= $(RESULTS)/3_place.odb
 
+# Pictures of the routed layout, drawn from the GDS: the whole block and a detail at its centre
+routed-picture:
+	$(PYTHON_EXE) scripts/routed_picture.py $(RESULTS)/6_final.gds doc/images/stb_routed.png doc/images/stb_routed_detail.png
+
 # Checks of every landing
 ci-function:
 	signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
@@ -164,6 +170,6 @@ ci:
 SIGNOFF_SPEF = build/signoff/stb/parasitics/{corner}.spef
 signoff: finish
 	signoff run signoff/stb.toml -j 8; status=$$?; \
-	$(MAKE) --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
+	$(MAKE) -k --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
 	echo "signoff: command exit $$status, own scripts exit $$own"; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]

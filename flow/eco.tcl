@@ -64,9 +64,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Layers and capacities as in the flow's global route
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# The routed wires are longer than the global-route estimate where the router detoured, so slew
+# limits come first, then setup, then hold, which must not undo setup.
 global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
 
 # Changed cells: new, resized, or moved
 set changed {}

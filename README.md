@@ -2,42 +2,51 @@
 
 Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server core, one instance per core. Two store-address pipes allocate entries in program order, two store-data and two store-physical-page pipes fill them, two load pipes forward bytes from the youngest older matching store before translation, and two check pipes squash a load whose forward was wrong or that missed an older store through a synonym. Committed stores drain in order to the L1 data cache, one per cycle. The block is the Verilog module `stb`, implemented flat in ASAP7 at 850 MHz with OpenROAD-flow-scripts: 81 entries in three banks of five `fakeregfile_32x46` macros (15 in all).
 
-![Design after global route, run r09: entry array (blue), lookup pipes (orange), check pipes (red), write pipe (green), drain (brown), ring node (pink), other logic (grey), macros (black)](doc/images/stb_placed.png)
+![Routed layout of run r10, routing layers only: M2 blue, M3 red, M4 green, M5 orange, M6 cyan, M7 magenta; the 15 macros are the dark blocks at the west, north and east edges](doc/images/stb_routed.png)
 
-The block is **not signed off**. The current RTL (commit `8653560`) has been taken through synthesis, placement, the clock tree and global route with the current flow (run r09, flow of commit `1d0e9c3`), with setup met on estimated parasitics and the outline, skew, insertion and SLVT targets met. Detailed routing, the GDS and a full `signoff run` are not finished. On r07's global-route netlist, sign-off's equiv, rtl and crossings checks pass. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section: a flush takes the allocations of its cycle first, every input interface has a registered ready, and the ring link has flow control.
+A 12 x 8.4 um detail at the centre of the routed block is in [doc/images/stb_routed_detail.png](doc/images/stb_routed_detail.png), and the placement by unit (run r09, the same placement as r10) in [doc/images/stb_placed.png](doc/images/stb_placed.png).
+
+The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS with the current flow (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`), and `make signoff` has run to its end in both modes: the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. Detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
 
 The block is flat, so sign-off's timing of it is the flat timing; there is no hierarchy to time across.
 
 ## Targets and results
 
-Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r07 to r09 on the RTL of commit `8653560`, earlier runs on that of commit `e0bf66e`. Slack figures are the flow's, with parasitics estimated from placement or global route, not sign-off figures.
+Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10 is the routed layout and its `make signoff` (figures from sign-off's report and the own scripts on sign-off's extracted parasitics), r07 to r09 are earlier runs of the same RTL to global route, with estimated parasitics.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz (1.176 ns) | WNS +0.6 ps, TNS 0 after global route; +13.4 ps at placement | run r09 |
-| Hold at FF, 8 ps uncertainty | met | repaired in the flow with a 15 ps margin (497 hold buffers); not yet judged by sign-off | run r09 |
-| Ring clock, asynchronous | 100 MHz | met (slack above 5.7 ns at placement) | run r03 |
-| Port budgets | per edge, as specified | constraints pass `signoff --early` (sdc, constrained, exceptions) | `make ci-flow` |
-| SLVT share | at most 25% of cells | 3.2% (2,240 of 70,556 cells, most of them clock buffers) | run r09, `scripts/slvt_share.tcl` |
-| Clock skew | 80 ps | 56.7 ps SS, 47.2 ps TT, 43.2 ps FF, macro clock pins included, wires estimated | run r09, `scripts/clock_skew.tcl` |
-| Insertion delay | 350 ps | 321.4 ps SS, 245.1 ps TT, 204.8 ps FF, wires estimated | run r09 |
-| Idle standard-cell power | at most 15% of full load | 12.4% (3.33 of 26.80 mW at TT) on the global-route netlist; 15.9% with r07's BUFx24 tree | run r09, `scripts/idle_power.tcl` |
-| Outline | rectangle 1.4:1 at 48% | core 186.46 x 132.57 um, die 1.400:1; 47.8% after global route | run r09, `scripts/outline.tcl` |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz (1.176 ns) | **missed**: WNS -61.6 ps, 58 of 19,152 endpoints, TNS -1.031 ns, extracted; +265.2 ps at TT, +356.8 ps at FF | run r10, `signoff run` (slack) |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met: worst +3.7 ps at FF, extracted | run r10, `signoff run` (slack) |
+| Scan shift at 100 MHz | met | met: setup +1,015.7 ps, hold +3.7 ps | run r10, `signoff run` (slack, mode `shift`) |
+| Ring clock, asynchronous | 100 MHz | met | run r10, `signoff run` (slack) |
+| Port budgets and port skew | per edge, as specified | met: port skew 27.4 ps of 58.8 at SS | run r10, `signoff run` (clocks, constrained) |
+| Slew and capacitance | Liberty limits | **missed**: 246 data pins over 320 ps at SS (worst 379 ps); clock slew 77.2 ps of 60 at TT on 37 pins; one pin 0.12 fF over at FF | run r10, `signoff run` (electrical, clocks) |
+| SLVT share | at most 25% of cells | 3.2% (2,240 of 70,556 cells) | run r10, `scripts/slvt_share.tcl` |
+| Clock skew | 80 ps | **missed**: 86.2 ps SS, 73.5 ps TT, 67.2 ps FF, macro clock pins included, extracted | run r10, `scripts/clock_skew.tcl` |
+| Insertion delay | 350 ps | 344.1 ps SS, 270.0 ps TT, 230.9 ps FF, extracted | run r10, `scripts/clock_skew.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.4% on r09's global-route netlist with estimated wires; not yet measured on r10's extracted layout | run r09, `scripts/idle_power.tcl` |
+| Outline | rectangle 1.4:1 at 48% | core 186.46 x 132.57 um, die 1.400:1; 47.8% | run r10, `scripts/outline.tcl` |
 | Pin sides | load pipes west, store pipes north, drain east, ring and clocks south | placed so | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, global route overflow 0; mesh on M8/M9 | run r09 |
-| Static IR drop | 3% per rail at 1.0 mW per macro | not measured | |
-| Size | about 48,000 placed cells | 66,437 after synthesis, 70,556 after global route, at the smallest legal entry count (81) (open) | run r09 |
-| Throughput | 2 store writes, 2 lookups, 1 drain per cycle | 2.0, 2.0, 1.0 | bench run `test=workload` |
-| Bench, coverage, mutants | pass | pass | `signoff run --only lock,design,bench,coverage,mutants` |
-| Logic checks on a layout netlist | pass | equiv, rtl, crossings, structure and gatesim (22 of 22) pass on r07's global-route netlist, which detailed routing leaves unchanged; structure lists `dr_addr[2:0]` as constant, and gatesim passed once a testbench fault was fixed (record r07) | `signoff run -D stage=5_1_grt --only equiv,rtl,structure,crossings,gatesim` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power mesh to M9 | run r10, `signoff run` (routing) |
+| Routing and layout | clean | detailed route 0 markers, 0 opens, 0 shorts; GDS traced to the database with no open or short (lvs) | run r10, `signoff run` (routing, lvs) |
+| DRC | no class beyond a stock block's | **missed**: 79 markers of M6.W.2 in 54 of 266 windows, at the power grid's via stacks | run r10, `signoff run` (drc) |
+| Static IR drop | 3% per rail at 1.0 mW per macro | **missed**: 9.02% VDD, 10.59% VSS, at macro supply pins (average 0.6%) | run r10, `signoff run` (ir) |
+| Size | about 48,000 placed cells | 66,437 after synthesis, 70,556 placed, at the smallest legal entry count (81) (open) | run r10 |
+| Throughput | 2 store writes, 2 lookups, 1 drain per cycle | 2.0, 2.0, 1.0 | `signoff run` (goals) |
+| Bench, coverage, mutants | pass | pass: lines 100%, branches 99.1%, mutants 30 of 30 and 20 of 20 | run r10, `signoff run` |
+| Logic checks on the final netlist | pass | equiv, rtl, crossings, structure and gatesim (11 runs on each of the synthesis and final netlists) pass | run r10, `signoff run` |
+| Scan chains and reset | every chain shifts; no control output unknown after reset | 9 chains shift their length; 416 cycles with every control output known | run r10, `scripts/scan_shift.sh`, `scripts/reset_xcheck.sh` |
 
 ## What is open
 
-- Detailed routing, fill and the GDS, then the full `signoff run` in both modes (timing with extracted parasitics, hold, power, IR drop, DRC, LVS, gate-level simulation on the final netlist). Until it has run, no miss of those checks is listed in `signoff/pending`. Detailed routing is slow on this design: r07's first pass took 57 minutes at 12 threads and left 37,684 markers, most of them on M2, where the cell pins are reached, and it was stopped at 60% of its second pass (22,594 markers). Detailed routing of r06 was stopped twice, the second time after nearly three hours in its second iteration, for r07 on the current RTL. Run r09 keeps global routes off M2 (adjustments of 0.5 on M2 and 0.35 on M3, 27% less demand on M2 than r07); its first detailed-route pass (56 minutes at 12 threads, then stopped) left 26,664 markers against r07's 37,684, and 38% fewer on M2.
-- `make signoff` has not yet run from a clean checkout to its end; the stages ran one by one in the runs named.
-- Skew, insertion and idle power must be read again on the extracted layout.
-- Size: about 38% more cells than the planned 48,000 after synthesis, and 47% more after global route, even at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
-- The own scripts' misses stand in `signoff/pending` under their make target names.
+Every miss of run r10 stands in `signoff/pending` with its figure and cause:
+
+- Setup at SS (-61.6 ps) and data slew (246 pins): the routed nets are longer than global route estimated, and weak drivers (an SDFHx1 output, an AND4x1) on long nets into the lookup pipes' match trees give most of the miss. The timing ECO stage (`make eco`, `flow/eco.tcl`: repair of slew, setup and hold on the routed database with sign-off's parasitics, then incremental routing of the changed nets) was written for it; it has not yet run to its end, and nothing it produces is signed off.
+- Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): no stage upsizes the tree's leaf buffers after routing yet.
+- IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): both are in the power grid (the macro grid's path to the mesh, and the M6 pads of the M5-to-M8 via stacks), so they need a change to `flow/pdn.tcl` and a run from the floorplan (about 4.5 hours to the GDS, of which detailed routing is 3 hours 20 minutes at 14 threads).
+- `runs/signoff.csv`: the full run was made without `--record`.
+- Size: about 38% more cells than the planned 48,000 after synthesis, at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
 
 ## Using the repository
 
@@ -47,7 +56,9 @@ The test command, run by CI on every landing, is:
 
 It runs `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (`make ci-flow`: synthesis, floorplan, scan replacement and stitching, global placement, the floorplan and scan check, and `signoff run --early` on the placed database), and the four-state reset simulation. It takes about 25 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place` (flow stages in `build/stb`), `make check-own` (own scripts for SLVT share, skew, idle power, scan shift, reset and outline), and `make model` (the Murphi models, outside CI; needs the Debian package `rumur`).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` (flow stages in `build/stb`), `make check-own` (own scripts for SLVT share, skew, idle power, scan shift, reset and outline), `make routed-picture` (the pictures of the routed layout), and `make model` (the Murphi models, outside CI; needs the Debian package `rumur`).
+
+The full sign-off is `make signoff`: from a clean checkout it builds the layout to the GDS, runs `signoff run signoff/stb.toml` in both modes at SS, TT and FF, and then every own script on the parasitics that sign-off extracted (`build/signoff/stb/parasitics/{corner}.spef`). In run r10 the build took about 4.5 hours (detailed routing 3 hours 20 minutes at 14 threads; `make signoff` uses the flow's default of 8) and the sign-off run 31 minutes. `make eco` then runs the timing ECO stage on the routed database as the flow variant `eco`, judged with `signoff run signoff/stb.toml -D variant=eco`.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`, for the layout picture) and rumur.
 
