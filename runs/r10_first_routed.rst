@@ -116,12 +116,12 @@ clock network, 2.11 mW leakage.
 
 IR drop (static, fed over the nine M9 pin shapes of each supply):
 
-=====  ==========  =========================================================
-Net    Worst       Where
-=====  ==========  =========================================================
-VDD    9.02% (63.2 mV)  gen_bank[1].u_bank.u_forward_hi.u_macro (24.2, 67.5)
-VSS    10.59% (74.2 mV) gen_bank[1].u_bank.u_page.u_macro (128.3, 118.7)
-=====  ==========  =========================================================
+=====  =================  ======================================================
+Net    Worst              Where
+=====  =================  ======================================================
+VDD    9.02% (63.2 mV)    gen_bank[1].u_bank.u_forward_hi.u_macro (24.2, 67.5)
+VSS    10.59% (74.2 mV)   gen_bank[1].u_bank.u_page.u_macro (128.3, 118.7)
+=====  =================  ======================================================
 
 The average drop on VDD is 4.3 mV (0.6%); the worst points are the macros'
 supply pins. The likely cause, reasoned from the grid and not yet tested by
@@ -153,16 +153,21 @@ record: ``runs/signoff.csv`` had no row; the run was made without
 Own scripts on the extracted parasitics
 ---------------------------------------
 
-======================= ============================================ ======
-Script                  Result                                       Verdict
-======================= ============================================ ======
-check-slvt              2,240 of 70,556 cells SLVT, 3.2%             pass
-check-skew              skew 86.2 ps SS, 73.5 TT, 67.2 FF (limit 80) fail
-check-skew              insertion 344.1 ps SS, 270.0 TT, 230.9 FF    pass
-check-scan              9 chains shift their length                  pass
-check-outline           utilization 47.8%, die 1.400:1               pass
-check-reset             416 cycles, every control output known       pass
-======================= ============================================ ======
+=============  ===============================================  =======
+Script         Result                                           Verdict
+=============  ===============================================  =======
+check-slvt     2,240 of 70,556 cells SLVT, 3.2%                 pass
+check-skew     skew 86.2 ps SS, 73.5 TT, 67.2 FF (limit 80)     fail
+check-skew     insertion 344.1 ps SS, 270.0 TT, 230.9 FF        pass
+check-power    idle 3.413 of 27.770 mW at TT, 12.3%             pass
+check-scan     9 chains shift their length                      pass
+check-outline  utilization 47.8%, die 1.400:1                   pass
+check-reset    416 cycles, every control output known           pass
+=============  ===============================================  =======
+
+The idle power's clock share is 2.71 of the idle 3.41 mW (full load: 7.50
+mW of clock in 27.77 mW); leakage 0.21 mW. Macros are left out of both
+figures, as the specification's ratio is of standard cells.
 
 The skew's earliest sink at SS is an entry-array flop (257.9 ps) and its
 latest the drain's read index (344.1 ps). On placement estimates r09 had read

@@ -25,7 +25,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10
 | SLVT share | at most 25% of cells | 3.2% (2,240 of 70,556 cells) | run r10, `scripts/slvt_share.tcl` |
 | Clock skew | 80 ps | **missed**: 86.2 ps SS, 73.5 ps TT, 67.2 ps FF, macro clock pins included, extracted | run r10, `scripts/clock_skew.tcl` |
 | Insertion delay | 350 ps | 344.1 ps SS, 270.0 ps TT, 230.9 ps FF, extracted | run r10, `scripts/clock_skew.tcl` |
-| Idle standard-cell power | at most 15% of full load | 12.4% on r09's global-route netlist with estimated wires; not yet measured on r10's extracted layout | run r09, `scripts/idle_power.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.3% (3.41 of 27.77 mW at TT, clock 2.71 mW of the idle figure), extracted | run r10, `scripts/idle_power.tcl` |
 | Outline | rectangle 1.4:1 at 48% | core 186.46 x 132.57 um, die 1.400:1; 47.8% | run r10, `scripts/outline.tcl` |
 | Pin sides | load pipes west, store pipes north, drain east, ring and clocks south | placed so | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power mesh to M9 | run r10, `signoff run` (routing) |
