@@ -20,8 +20,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the cuts of the stacks down from the mesh. The default arrays put V6 cuts 34 nm apart, and the
-# rules want 45; V8 arrays break the spacing rule likewise.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# rules want 45; V8 arrays break the spacing rule likewise. The stacks from M5 to M8 are at most five
+# cuts tall: their M6 pads took the full 1.6 um height of the M8 strap, and M6, a horizontal layer, may
+# be at most 640 nm tall (rule M6.W.2, 79 markers in run r10).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
