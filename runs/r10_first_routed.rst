@@ -172,3 +172,40 @@ figures, as the specification's ratio is of standard cells.
 The skew's earliest sink at SS is an entry-array flop (257.9 ps) and its
 latest the drain's read index (344.1 ps). On placement estimates r09 had read
 56.7 ps; extraction adds about 30 ps, mostly on the drain's side of the tree.
+
+Timing ECO, first attempt (stopped)
+-----------------------------------
+
+``make eco`` ran on r10's routed database at ``ECO_THREADS = 8``.
+``repair_design`` inserted 39 buffers in 45 nets; ``repair_timing`` repaired
+the 32 setup endpoints it found by resizing 41 cells (30 of them threshold
+swaps), to +0.47 ps on a mix of extracted parasitics (unchanged nets) and
+estimates (changed nets); hold repair added one buffer. 81 cells changed,
+and the wires of 270 nets were removed. The incremental detailed route's
+first pass then took 68 min 35 s and left 3,938 markers (373 of M1 spacing,
+822 of M2 spacing, shorts on M2 to M6); its second pass was at 60% with
+2,583 markers after 37 minutes when the run was stopped, since it could not
+end in time for a sign-off run. Nothing of it is signed off.
+
+The router's first pass sweeps the whole block even for 270 nets. The M1
+spacing markers, which the full route did not have, point at the new cells'
+places next to existing wiring; they were not examined. Two ways on: route
+only the changed nets (a DEF splice, as the tool notes describe), or move the
+repair before routing, with a setup margin for the router's detours.
+
+Power-grid changes after this run
+---------------------------------
+
+* ``flow/pdn.tcl`` now limits the via stacks from M5 to M8 to five rows
+  (``-max_rows 5``). On the floorplan of the same design the 726 stacks'
+  M6 pads are 0.374 um tall instead of 1.574 um, and both supplies pass the
+  grid's connectivity check. It has not been routed or run through the DRC
+  deck.
+* A first try at the IR drop, connecting the macro grid's M5 straps straight
+  to M8 (``add_pdn_connect -grid macro -layers {M5 M8}``), failed the grid's
+  connectivity check on the macros ``gen_bank[2].u_bank.u_forward_lo`` and
+  ``u_forward_hi``. The VDD straps on M8 lie 21.6 um apart (y = 5.08, 26.68,
+  ..., 91.48, 113.08 um), and that macro pair (y = 96.6 to 112.1 um) lies
+  between two of them, so no M8 strap of VDD crosses it. The change was
+  taken out; the macro grid needs M6 straps of its own or an M8 pitch that
+  crosses every macro.

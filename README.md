@@ -6,7 +6,7 @@ Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server 
 
 A 12 x 8.4 um detail at the centre of the routed block is in [doc/images/stb_routed_detail.png](doc/images/stb_routed_detail.png), and the placement by unit (run r09, the same placement as r10) in [doc/images/stb_placed.png](doc/images/stb_placed.png).
 
-The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS with the current flow (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`), and `make signoff` has run to its end in both modes: the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. Detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
+The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS with the current flow (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`; `flow/pdn.tcl` changed after it), and `make signoff` has run to its end in both modes: the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. Detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
 
 The block is flat, so sign-off's timing of it is the flat timing; there is no hierarchy to time across.
 
@@ -42,9 +42,9 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10
 
 Every miss of run r10 stands in `signoff/pending` with its figure and cause:
 
-- Setup at SS (-61.6 ps) and data slew (246 pins): the routed nets are longer than global route estimated, and weak drivers (an SDFHx1 output, an AND4x1) on long nets into the lookup pipes' match trees give most of the miss. The timing ECO stage (`make eco`, `flow/eco.tcl`: repair of slew, setup and hold on the routed database with sign-off's parasitics, then incremental routing of the changed nets) was written for it; it has not yet run to its end, and nothing it produces is signed off.
+- Setup at SS (-61.6 ps) and data slew (246 pins): the routed nets are longer than global route estimated, and weak drivers (an SDFHx1 output, an AND4x1) on long nets into the lookup pipes' match trees give most of the miss. The timing ECO stage (`make eco`, `flow/eco.tcl`: repair of slew, setup and hold on the routed database with sign-off's parasitics, then incremental routing of the changed nets) was written for it. Its first run repaired the netlist in minutes (39 buffers, 41 resized cells) but its incremental detailed route took 68 minutes for a first pass that left 3,938 markers, and it was stopped in its second pass (record r10); nothing of it is signed off.
 - Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): no stage upsizes the tree's leaf buffers after routing yet.
-- IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): both are in the power grid (the macro grid's path to the mesh, and the M6 pads of the M5-to-M8 via stacks), so they need a change to `flow/pdn.tcl` and a run from the floorplan (about 4.5 hours to the GDS, of which detailed routing is 3 hours 20 minutes at 14 threads).
+- IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): both are in the power grid. For M6.W.2, `flow/pdn.tcl` now limits the M5-to-M8 via stacks to five rows, which keeps their M6 pads at 0.374 um on the floorplan (limit 0.64 um); this change came after run r10 and has not been routed. For the IR drop, the macro grid reaches the mesh only through the core's M6 straps, and one pair of macros lies between two VDD straps of M8; the macro grid needs M6 straps of its own or a denser M8 pitch. Both need a run from the floorplan (about 4.5 hours to the GDS, of which detailed routing is 3 hours 20 minutes at 14 threads).
 - `runs/signoff.csv`: the full run was made without `--record`.
 - Size: about 38% more cells than the planned 48,000 after synthesis, at 81 entries, the smallest count the specification accepts. No logic was cut or added for size.
 
