@@ -103,3 +103,8 @@ min = 2.0
 [[goal]]
 figure = "bench_drains_per_cycle"
 min = 1.0
+
+# Outline from RTL freeze: 188.6 x 134.7 um die, 48% utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 25420.0
