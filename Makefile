@@ -32,27 +32,33 @@ all: place
 
 -include model/model.mk
 
+# Thread counts are fixed per stage, because the placer, the repairs and the detailed router give
+# different results at different counts.
+FLOW_THREADS  = 8
+ROUTE_THREADS = 12
+
 # Flow stages
 synth:
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) synth
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) floorplan
 
 global-place: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" 3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) 3_3_place_gp
 
 place: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) place
 
 cts: place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) cts
 
 route: cts
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(FLOW_THREADS) 5_1_grt
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_THREADS) route
 
 finish: route
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_THREADS) finish
 
 # Timing ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive
 # repair_timing, then only the changed nets are routed again (flow/eco.tcl), and the flow's final

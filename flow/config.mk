@@ -54,6 +54,11 @@ export SCAN_EXCLUDE        = *first_stage*
 # Routability passes stay off. On the 81-entry design they ran 15 rounds for 12 minutes without reaching their
 # target, while global routing of the placement without them had no overflow (M2 at 55%).
 export PLACE_DENSITY          = 0.58
+# One free site on each side of every cell gives the router room to reach the pins. Without it the first
+# pass of detailed routing in run r10 left 26,664 markers, 13,300 of them on M2 (end-of-line keep-out,
+# spacing and shorts between neighbouring pin accesses), and the route took 3 h 20 min.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
@@ -71,6 +76,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+# Repairs aim past the limits by the spread that remains between the estimate and extraction. On the
+# worst path of run r10 the five long nets came out 13 to 17% over their estimate, 55 ps in all, and
+# those nets drove slews near 300 ps from x1 cells.
+export SETUP_SLACK_MARGIN     = 30
+export SLEW_MARGIN            = 25
+export CAP_MARGIN             = 20
 # Global routing still found 1,148 hold misses in run r06 after this margin, so it stays at 15 ps.
 export HOLD_SLACK_MARGIN      = 15
 

@@ -11,7 +11,9 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # The chains were stitched by location before the tree existed, so most neighbours sat on different
 # leaves and their scan inputs needed hold buffers.
 source [file join [file dirname [info script]] scan_order.tcl]
-estimate_parasitics -placement
+
+# Upsize the drivers of slow clock nets
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 # Free the hold delay cells
 # Every port input needs about 36 ps of hold delay (-min 0 at the mean clock arrival). The platform bars
