@@ -568,16 +568,19 @@ Layer          Width (um)   Pitch (um)   Use
 M1, M2         0.018        0.54         Rails along the cell rows
 M5             0.12         5.4          Vertical straps over the standard
                                          cells
-M5 over macros 0.12         2.4          Straps crossing each macro's M4
+M5 over macros 0.312        2.4          Straps crossing each macro's M4
                                          supply pins
 M6             0.288        10.8         Horizontal straps over M5
-M8, M9         1.6          21.6         Mesh, block pins on M9
+M8, M9         1.6          10.8         Mesh, block pins on M9
 ============== ============ ============ =====================================
 
-M6 and M8 both run east to west, so the mesh comes down through vias from M8
-to the vertical M5 straps. The M8 to M9 vias use a wider cut pitch than the
-default, because the default arrays break the via spacing rule. Signals stay
-on M2 to M7.
+M6 and M8 both run east to west, so the mesh comes down through via stacks
+from M8 to the vertical M5 straps, over the standard cells and over every
+macro. At a pitch of 10.8 um, a strap of each supply on M8 crosses every
+macro, which is 16.8 um tall. The stacks are at most five cuts tall, because
+M6 may be no taller than 640 nm at their pads, and every via array above M4
+uses a cut pitch of 80 nm, because the default arrays break the via spacing
+rules. Signals stay on M2 to M7.
 
 Clock tree
 ----------
@@ -587,8 +590,11 @@ gates as its inner nodes. The 30 macro clock pins (25 fF each) are real sinks
 of the tree, each behind its own gate, and are balanced with the registers.
 Hung on the leaves of the register tree instead, one macro on a BUFx4f leaf
 would add 64 ps of delay and 208 ps of slew, most of the skew target. Clock
-wires are estimated on M5. The targets are 80 ps of skew and 350 ps of
-insertion delay. ``ring_clk`` has its own small tree in the south-west.
+wires are estimated at 45 ohm/um and 0.18 fF/um, the extracted figures of
+run r10's clock wires, which run mostly on M2 to M4. After the tree is built,
+each driver whose register or macro clock pins are estimated over 70 ps at
+the slow corner is upsized, which keeps them under the 60 ps limit at the
+typical corner. The targets are 80 ps of skew and 350 ps of insertion delay. ``ring_clk`` has its own small tree in the south-west.
 
 Sizes and margins
 -----------------
@@ -970,23 +976,37 @@ seen.
 IR drop
 ~~~~~~~
 
-The limit is 3% of the supply per rail, at the typical corner (0.70 V), so
-21 mV on ``VDD`` and 21 mV on ``VSS``. Each macro is counted at 1.0 mW, or
-1.43 mA, and 21.4 mA for the 15 macros. The standard-cell current comes from
-the workload's activity.
+The limit is 3% of the supply per rail at the typical corner (0.70 V), so
+21 mV on ``VDD`` and 21 mV on ``VSS``, counted from the block's M9 pins. The
+chip grid must budget its own drop above them.
 
-=============================================== ============ ================
-Part of the path                                Share (plan) Drop
-=============================================== ============ ================
-M9 and M8 mesh from the block pins              40%          8.4 mV
-M5 and M6 straps and vias down to M4            35%          7.4 mV
-Rails and vias to the cells, macro M4 pins      25%          5.2 mV
-Total                                           100%         21 mV
-=============================================== ============ ================
+The macros set the worst drop. With the workload's activity each macro draws
+2.0 to 2.5 mW (sign-off's power of run r10), so up to 3.6 mA, while the
+standard cells draw about 30 mA spread over the whole core. The table follows
+one macro's current from its M4 supply pins to the M9 pins, with sign-off's
+sheet and via resistances.
 
-A macro's own strap connection must therefore stay below 7.4 mV / 1.43 mA,
-about 5 ohm, from the mesh to its M4 pins. The limit is counted from the
-block's M9 pins, so the chip grid must budget its own drop above it.
+=================================================== ========== ========
+Part of the path                                    Resistance Drop
+=================================================== ========== ========
+V4 arrays, 11 pin rails by 2 or 3 straps, 4 cuts    0.13 ohm   0.5 mV
+  each
+M5 straps, 0.312 um (1.5 ohm/um), about 2.5 a macro 1.1 ohm    4.0 mV
+  and at most 5.4 um from a stack
+Stacks to M8, 20 cuts a level, 2 to 5 a macro       0.45 ohm   1.6 mV
+M8, 1.6 um (0.25 ohm/um), at most 5.4 um to an M9   0.7 ohm    2.4 mV
+  pin, both ways
+Total, one macro                                    2.4 ohm    8.5 mV
+=================================================== ========== ========
+
+The estimate of 8.5 mV is 1.2% of the supply, and the standard cells' own
+drop comes on top (0.6% on average in run r10). Before routing, the grid of
+run r11 was solved on its floorplan with OpenROAD's ``analyze_power_grid``,
+the M9 pins as sources, sign-off's resistances, and each of the 15 macros at
+2.5 mW: 0.98% on ``VDD``. The grid of run r10, whose
+macros reached the mesh only through M6 and the core's M5 straps, read 2.54%
+and 2.60% in the same solve and 9.02% and 10.59% at sign-off with the cells'
+current added.
 
 Verification
 ------------
