@@ -1003,7 +1003,7 @@ The estimate of 8.5 mV is 1.2% of the supply, and the standard cells' own
 drop comes on top (0.6% on average in run r10). Before routing, the grid of
 run r11 was solved on its floorplan with OpenROAD's ``analyze_power_grid``,
 the M9 pins as sources, sign-off's resistances, and each of the 15 macros at
-2.5 mW: 0.98% on ``VDD``. The grid of run r10, whose
+2.5 mW: 0.98% on ``VDD`` and 0.89% on ``VSS``. The grid of run r10, whose
 macros reached the mesh only through M6 and the core's M5 straps, read 2.54%
 and 2.60% in the same solve and 9.02% and 10.59% at sign-off with the cells'
 current added.
