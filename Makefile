@@ -175,7 +175,7 @@ ci:
 # The own scripts read the parasitics that the signoff command extracted, one file per corner.
 SIGNOFF_SPEF = build/signoff/stb/parasitics/{corner}.spef
 signoff: finish
-	signoff run signoff/stb.toml -j 8; status=$$?; \
+	signoff run signoff/stb.toml -j 8 --record; status=$$?; \
 	$(MAKE) -k --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
 	echo "signoff: command exit $$status, own scripts exit $$own"; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -590,8 +590,9 @@ gates as its inner nodes. The 30 macro clock pins (25 fF each) are real sinks
 of the tree, each behind its own gate, and are balanced with the registers.
 Hung on the leaves of the register tree instead, one macro on a BUFx4f leaf
 would add 64 ps of delay and 208 ps of slew, most of the skew target. Clock
-wires are estimated at 45 ohm/um and 0.18 fF/um, the extracted figures of
-run r10's clock wires, which run mostly on M2 to M4. After the tree is built,
+wires are estimated at 25 ohm/um and 0.18 fF/um before routing, which
+brought the placement estimate of run r10's clock nets within about 10% of
+their extraction (runs/r11_estimates.rst). After the tree is built,
 each driver whose register or macro clock pins are estimated over 70 ps at
 the slow corner is upsized, which keeps them under the 60 ps limit at the
 typical corner. The targets are 80 ps of skew and 350 ps of insertion delay. ``ring_clk`` has its own small tree in the south-west.

@@ -23,10 +23,12 @@ set_layer_rc -via V7 -resistance 8.20E-03
 set_layer_rc -via V8 -resistance 6.30E-03
 
 # Wires before global routing, from the same extraction
-# Clock wires run mostly on M2 to M4 (77% of their length in run r10) and extracted at 43 ohm/um and
-# 0.174 fF/um. The earlier estimate on M5 alone (19 ohm/um) left leaf slew and latency short.
+# The placement estimate of r10's clock nets, at the M5 figure the flow then used, read the leaf nets'
+# resistance at 0.75 and their capacitance at 0.91 of extraction, and the other clock nets' at 0.89
+# and 1.02. These figures bring the leaves within 7% and keep the trunk within 12% over. Data nets over
+# 30 um read 0.75 to 0.98 of extraction at the platform's figures, and 0.85 to 1.16 at these.
 set_wire_rc -signal -resistance 4.3E-02 -capacitance 0.197
-set_wire_rc -clock -resistance 4.5E-02 -capacitance 0.183
+set_wire_rc -clock -resistance 2.5E-02 -capacitance 0.180
 
 # Give the supply mesh layers a resistance, which the platform leaves out and power analysis needs.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

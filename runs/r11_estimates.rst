@@ -79,10 +79,28 @@ the extraction within 1% for the nets over 30 um:
 With these figures, the same global routes of r10 read WNS -42.7 ps instead
 of +0.58 ps, against -61.6 ps extracted. The remaining spread, about 15% of
 the capacitance at the tenth percentile of the long nets, sets the repair
-margins of run r11: 30 ps of setup, 25% of slew and 20% of capacitance. Clock
-and signal wires before global routing are estimated at the extracted
-averages plus 5% (45 ohm/um and 0.183 fF/um for clocks, 43 ohm/um and
-0.197 fF/um for data).
+margins of run r11: 30 ps of setup, 25% of slew and 20% of capacitance.
+
+Before global routing, wires are estimated from their Steiner length with
+one figure for clocks and one for data. The same comparison on the placement
+estimate of r10's nets (the clock at the M5 figure, data at the platform's
+figure) gave these ratios, and the figures that follow from them:
+
+============== ============ ============ =============================
+Nets           R est/ext    C est/ext    Figure from run r11
+============== ============ ============ =============================
+Clock leaves   0.75         0.91         25 ohm/um, 0.180 fF/um
+Other clock    0.89         1.02         (same)
+Data 10-30 um  0.74         0.92         43 ohm/um, 0.197 fF/um
+Data 30-60 um  0.83         0.86         (same)
+Data >60 um    0.87         0.75         (same)
+============== ============ ============ =============================
+
+A first attempt in run r11 set the clock at the extracted average of the
+routed clock wires (45 ohm/um). The trim step of the tree then read the
+latest sink at 389 ps instead of 337 and began to pad 236 clock gates, so it
+was stopped after the tree and the figure recalibrated on the placement
+estimate as above.
 
 What was not checked
 --------------------
