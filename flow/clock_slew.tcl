@@ -6,7 +6,7 @@
 # between 60 and 77 ps after extraction. Each driver whose slowest register or macro pin is over 70 ps
 # here steps up one size, and again if that is not enough.
 set clock_slew_limit 70.0
-set ladders {
+set ::ladders {
   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }

@@ -61,6 +61,28 @@ proc leaf_order {flops count band_height} {
   return $chains
 }
 
+# Loads of a net, through the buffers that repair put on it
+# Repair before the tree can buffer a flop output that feeds the next scan input. The port buffers of
+# the chains are loads in their own right.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match scan_*_buffer [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[buffered_loads $output]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # Trace the chains as stitched after global placement
 set core_flops {}
 set ring_flops {}
@@ -75,7 +97,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set previous_leaf ""
   while {1} {
     set scan_inputs {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [buffered_loads $net] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend scan_inputs $iterm
       }
@@ -108,7 +130,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set net [[$inst findITerm QN] getNet]
   }
-  if {[$tail findITerm A] ni [$net getITerms]} {
+  if {[$tail findITerm A] ni [buffered_loads $net]} {
     error "chain $index does not end at scan_out\[$index\]"
   }
 }
@@ -152,3 +174,19 @@ foreach chain $chains {
   incr index
 }
 puts "Scan order: clock leaf changes along the chains $changes_before before, $changes_after after"
+
+# Remove the repair buffers that drove only a scan input
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_*_buffer [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr unloaded
+}
+puts "Scan order: $unloaded buffers without loads removed"
