@@ -6,7 +6,7 @@ Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server 
 
 A 12 x 8.4 um detail at the centre of the routed block is in [doc/images/stb_routed_detail.png](doc/images/stb_routed_detail.png), and the placement by unit (run r09, the same placement as r10) in [doc/images/stb_placed.png](doc/images/stb_placed.png).
 
-The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS with the current flow (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`; `flow/pdn.tcl` changed after it), and `make signoff` has run to its end in both modes: the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. Detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
+The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS once (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`), and `make signoff` has run to its end on it in both modes. The table below gives that run's figures. The flow has changed since, for every miss below (runs r11 and r12, see What is open); run r12 has reached global route with the current flow and is not yet routed. In run r10 the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. In r10, detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
 
 The block is flat, so sign-off's timing of it is the flat timing; there is no hierarchy to time across.
 
@@ -31,7 +31,7 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power mesh to M9 | run r10, `signoff run` (routing) |
 | Routing and layout | clean | detailed route 0 markers, 0 opens, 0 shorts; GDS traced to the database with no open or short (lvs) | run r10, `signoff run` (routing, lvs) |
 | DRC | no class beyond a stock block's | **missed**: 79 markers of M6.W.2 in 54 of 266 windows, at the power grid's via stacks | run r10, `signoff run` (drc) |
-| Static IR drop | 3% per rail at 1.0 mW per macro | **missed**: 9.02% VDD, 10.59% VSS, at macro supply pins (average 0.6%) | run r10, `signoff run` (ir) |
+| Static IR drop | 3% per rail | **missed**: 9.02% VDD, 10.59% VSS, at macro supply pins (average 0.6%) | run r10, `signoff run` (ir) |
 | Size | 66,437 cells after synthesis and 70,556 placed at 81 entries, the corrected plan derived by unit in the specification (the statement of work's estimate was about 48,000 placed) | 66,437 after synthesis, 70,556 placed | run r10, `scripts/unit_size.tcl`, `scripts/placed_size.tcl` |
 | Throughput | 2 store writes, 2 lookups, 1 drain per cycle | 2.0, 2.0, 1.0 | `signoff run` (goals) |
 | Bench, coverage, mutants | pass | pass: lines 100%, branches 99.1%, mutants 30 of 30 and 20 of 20 | run r10, `signoff run` |
@@ -40,12 +40,14 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10
 
 ## What is open
 
-Every miss of run r10 stands in `signoff/pending` with its figure and cause:
+Every miss of run r10 stands in `signoff/pending` with its figure and cause. The flow has changed since r10 to remove the causes, and run r12 carries the changes:
 
-- Setup at SS (-61.6 ps) and data slew (246 pins): the routed nets are longer than global route estimated, and weak drivers (an SDFHx1 output, an AND4x1) on long nets into the lookup pipes' match trees give most of the miss. The timing ECO stage (`make eco`, `flow/eco.tcl`: repair of slew, setup and hold on the routed database with sign-off's parasitics, then incremental routing of the changed nets) was written for it. Its first run repaired the netlist in minutes (39 buffers, 41 resized cells) but its incremental detailed route took 68 minutes for a first pass that left 3,938 markers, and it was stopped in its second pass (record r10); nothing of it is signed off.
-- Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): no stage upsizes the tree's leaf buffers after routing yet.
-- IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): both are in the power grid. For M6.W.2, `flow/pdn.tcl` now limits the M5-to-M8 via stacks to five rows, which keeps their M6 pads at 0.374 um on the floorplan (limit 0.64 um); this change came after run r10 and has not been routed. For the IR drop, the macro grid reaches the mesh only through the core's M6 straps, and one pair of macros lies between two VDD straps of M8; the macro grid needs M6 straps of its own or a denser M8 pitch. Both need a run from the floorplan (about 4.5 hours to the GDS, of which detailed routing is 3 hours 20 minutes at 14 threads).
-- `runs/signoff.csv`: the full run was made without `--record`.
+- Setup at SS (-61.6 ps) and data slew (246 pins): global route estimated the long nets 8% under their extracted capacitance (19% at the tenth percentile), so its repair aimed at the wrong delays, and weak drivers on long nets into the lookup pipes' match trees gave most of the miss. `flow/parasitics.tcl` now holds layer figures fitted on r10's extraction (`runs/r11_estimates.rst`, `scripts/rc_compare.py`), and the repairs aim 30 ps, 25% of slew and 20% of capacitance past the limits. On r10's own global routes the new figures read -42.7 ps, against -61.6 ps extracted and +0.58 ps before. Run r12 ended global route at +30.0 ps setup and +15.0 ps hold with the new figures, with no overflow; it is not yet routed or extracted.
+- Routing time (3 hours 20 minutes for r10's detailed route, 26,664 markers after the first pass): `flow/config.mk` pads every cell by one site, and `flow/pre_global_route.tcl` lowers M2 to M4 further (0.55, 0.4, 0.3). Stronger figures (0.65, 0.5, 0.35) overflowed and detoured 193 nets in run r11, which was stopped (`runs/r11_padding_and_layers.rst`). Thread counts are pinned per stage in the `Makefile` (8 to global route, 12 for detailed route and finish).
+- Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): clock wires are now estimated from r10's extraction, and `flow/clock_slew.tcl` upsizes every clock driver whose register or macro pins are over 70 ps at the slow corner after the tree (28 drivers in r12). Not yet judged on an extracted layout.
+- IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): `flow/pdn.tcl` now gives every macro 0.312 um M5 straps with stacks to an M8 mesh at 10.8 um, M9 at 10.8 um, and via stacks at most five cuts tall. On the floorplan, with every macro at 2.5 mW and sign-off's resistances, OpenROAD's solver reads 0.98% (`VDD`) and 0.89% (`VSS`) against 2.54% and 2.60% for r10's grid (derivation in the specification's IR drop section). Not yet judged by sign-off.
+- The timing ECO stage (`make eco`) took 68 minutes for its first routing pass on r10 and left 3,938 markers; it is not yet usable.
+- `runs/signoff.csv`: `make signoff` now passes `--record`; no full run has been made with it yet.
 
 ## Using the repository
 
@@ -57,7 +59,7 @@ It runs `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` (flow stages in `build/stb`), `make check-own` (own scripts for SLVT share, skew, idle power, scan shift, reset and outline), `make routed-picture` (the pictures of the routed layout), and `make model` (the Murphi models, outside CI; needs the Debian package `rumur`).
 
-The full sign-off is `make signoff`: from a clean checkout it builds the layout to the GDS, runs `signoff run signoff/stb.toml` in both modes at SS, TT and FF, and then every own script on the parasitics that sign-off extracted (`build/signoff/stb/parasitics/{corner}.spef`). In run r10 the build took about 4.5 hours (detailed routing 3 hours 20 minutes at 14 threads; `make signoff` uses the flow's default of 8) and the sign-off run 31 minutes. `make eco` then runs the timing ECO stage on the routed database as the flow variant `eco`, judged with `signoff run signoff/stb.toml -D variant=eco`.
+The full sign-off is `make signoff`: from a clean checkout it builds the layout to the GDS, runs `signoff run signoff/stb.toml` in both modes at SS, TT and FF, and then every own script on the parasitics that sign-off extracted (`build/signoff/stb/parasitics/{corner}.spef`). In run r10 the build took about 4.5 hours (detailed routing 3 hours 20 minutes at 14 threads) and the sign-off run 31 minutes. The thread counts are fixed in the `Makefile` (`FLOW_THREADS` 8 through global route, `ROUTE_THREADS` 12 for detailed route and finish), since the router's result depends on them. `make eco` then runs the timing ECO stage on the routed database as the flow variant `eco`, judged with `signoff run signoff/stb.toml -D variant=eco`.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`, for the layout picture) and rumur.
 
