@@ -57,26 +57,39 @@ finish: route
 # Timing ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive
 # repair_timing, then only the changed nets are routed again (flow/eco.tcl), and the flow's final
 # report and GDS steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
-ECO_SOURCE      = $(abspath $(BUILD))/results/asap7/stb/base
-ECO_SPEF        = $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
-ECO_HOLD_MARGIN = 5
-ECO_THREADS     = 8
-ECO_VARS        = $(BUILD)/objects/asap7/stb/eco/vars.sh
+# The thread count is fixed, because the detailed router repeats a run exactly only at one count.
+ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
+ECO_SPEF        ?= $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
+ECO_HOLD_MARGIN  = 5
+ECO_THREADS      = 4
+ECO_MEMORY       = 15000000000
+ECO_VARS         = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
+ECO_OPENROAD     = prlimit --as=$(ECO_MEMORY) -- openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
-.PHONY: eco
+# Route the changed nets group by group in sessions of their own, then splice their wiring into
+# the patched database
+define eco_route
+	bash -c 'set -o pipefail; . $(ECO_VARS) && \
+	  for group in $$RESULTS_DIR/6_0_eco_nets_*.txt; do \
+	    ECO_GROUP=$$group $(ECO_OPENROAD) eco/route_nets.tcl 2>&1 | \
+	      tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_route_$$(basename $$group .txt | sed "s/.*_//").log || exit 1; \
+	  done && \
+	  $(ECO_OPENROAD) eco/splice.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_splice.log'
+endef
+
+.PHONY: eco eco-stage
 eco:
 	$(MAKE) --no-print-directory VARIANT=eco eco-stage
 
-.PHONY: eco-stage
 eco-stage:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl \
-	  2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_report do-gds
+	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
+	$(eco_route)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
 # Early sign-off and floorplan check on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
