@@ -67,13 +67,21 @@ ECO_VARS         = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
 ECO_OPENROAD     = prlimit --as=$(ECO_MEMORY) -- openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
 # Route the changed nets group by group in sessions of their own, then splice their wiring into
-# the patched database
+# the patched database. Nets with markers left, and the held nets in their way, are routed again
+# in up to two more groups.
 define eco_route
 	bash -c 'set -o pipefail; . $(ECO_VARS) && \
-	  for group in $$RESULTS_DIR/6_0_eco_nets_*.txt; do \
-	    ECO_GROUP=$$group $(ECO_OPENROAD) eco/route_nets.tcl 2>&1 | \
-	      tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_route_$$(basename $$group .txt | sed "s/.*_//").log || exit 1; \
+	  route() { ECO_GROUP=$$1 $(ECO_OPENROAD) eco/route_nets.tcl 2>&1 | \
+	    tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_route_$$(basename $$1 .txt | sed "s/.*_//").log; } && \
+	  groups=$$(ls $$RESULTS_DIR/6_0_eco_nets_*.txt | wc -l) && \
+	  for number in $$(seq 1 $$groups); do route $$RESULTS_DIR/6_0_eco_nets_$$number.txt || exit 1; done && \
+	  for number in $$(seq $$((groups + 1)) $$((groups + 2))); do \
+	    [ -s $$RESULTS_DIR/6_0_eco_blockers.txt ] || break; \
+	    sort -u $$RESULTS_DIR/6_0_eco_blockers.txt > $$RESULTS_DIR/6_0_eco_nets_$$number.txt; \
+	    rm $$RESULTS_DIR/6_0_eco_blockers.txt; \
+	    route $$RESULTS_DIR/6_0_eco_nets_$$number.txt || exit 1; \
 	  done && \
+	  if [ -s $$RESULTS_DIR/6_0_eco_blockers.txt ]; then echo "eco: markers left after the last group"; exit 1; fi && \
 	  $(ECO_OPENROAD) eco/splice.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_splice.log'
 endef
 

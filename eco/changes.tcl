@@ -131,7 +131,8 @@ proc eco_write_patch {names {group_tiles 3000}} {
 
   # Split them into groups of about the same area
   set groups [expr {max(1, ($total + $group_tiles - 1) / $group_tiles)}]
-  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_nets_*.txt $::env(RESULTS_DIR)/6_0_eco_wires_*.tcl]
+  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_nets_*.txt $::env(RESULTS_DIR)/6_0_eco_wires_*.tcl \
+    $::env(RESULTS_DIR)/6_0_eco_blockers.txt]
   set group 1
   set area 0
   set members {}

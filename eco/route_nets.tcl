@@ -22,10 +22,18 @@ foreach name $names {
   set listed($name) 1
 }
 
-# Wire the groups routed before this one
-foreach list [lsort [glob $::env(RESULTS_DIR)/6_0_eco_nets_*.txt]] {
-  if {[file rootname [file tail $list]] ne $group && [string compare $list $::env(ECO_GROUP)] < 0} {
+# Wire the groups routed before this one, and clear the nets of this one
+# A later group can take up nets that an earlier one routed or that stood in its way.
+set number [lindex [split $group _] end]
+foreach list [lsort -dictionary [glob $::env(RESULTS_DIR)/6_0_eco_nets_*.txt]] {
+  if {[lindex [split [file rootname [file tail $list]] _] end] < $number} {
     source [string map {_nets_ _wires_ .txt .tcl} $list]
+  }
+}
+foreach name $names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 
@@ -170,9 +178,32 @@ foreach inst [$block getInsts] {
 puts "eco: $removed cells left out, [llength [$block getInsts]] kept, [expr {[clock seconds] - $start}] s"
 
 # Route
+# Markers that outlast ten passes meet held wiring, which the router cannot move.
 set start [clock seconds]
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc_[lindex [split $group _] end].rpt
+set report $::env(REPORTS_DIR)/6_0_eco_route_drc_$number.rpt
+detailed_route -droute_end_iter 10 -verbose 1 -output_drc $report
 puts "eco: detailed route of [llength $names] nets of $group in [expr {[clock seconds] - $start}] s"
+
+# Note the nets of any marker left, held or not, for a later group
+set marked {}
+set channel [open $report r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
+          && [[$block findNet $name] getSigType] eq "SIGNAL"} {
+        lappend marked $name
+      }
+    }
+  }
+}
+close $channel
+if {[llength $marked]} {
+  set channel [open $::env(RESULTS_DIR)/6_0_eco_blockers.txt a]
+  puts $channel [join [lsort -unique $marked] "\n"]
+  close $channel
+  puts "eco: markers left on [llength [lsort -unique $marked]] nets, which go to a later group"
+}
 
 # Write the new wiring of the group
 set wires [string map {_nets_ _wires_ .txt .tcl} $::env(ECO_GROUP)]

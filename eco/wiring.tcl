@@ -50,7 +50,7 @@ proc eco_wire_steps {wire} {
   return $steps
 }
 
-# Encode one net's wiring from its steps
+# Encode one net's wiring from its steps, in place of any it has
 # Junctions refer to points by their place in the wire, which the encoder gives anew, so each
 # point's old place is mapped to its new one.
 proc eco_wire {name steps} {
@@ -58,7 +58,7 @@ proc eco_wire {name steps} {
   set tech [[ord::get_db] getTech]
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
-    error "eco: $name is still wired"
+    odb::dbWire_destroy [$net getWire]
   }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
