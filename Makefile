@@ -85,7 +85,7 @@ define eco_route
 	  $(ECO_OPENROAD) eco/splice.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_splice.log'
 endef
 
-.PHONY: eco eco-stage
+.PHONY: eco eco-stage eco-top eco-top-stage eco-constraints
 eco:
 	$(MAKE) --no-print-directory VARIANT=eco eco-stage
 
@@ -96,6 +96,33 @@ eco-stage:
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
 	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
+	$(eco_route)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+
+# Drain link revision on the routed base, as the variant eco_top (flow/eco_top.tcl): the drain
+# pins move to the south edge, their port cells follow, and only the touched nets are routed again.
+# Its constraints are the frozen ones with eco/constraints.patch applied to a copy.
+# Judge it with: signoff run signoff/stb_eco.toml
+ECO_TOP_DIR = $(BUILD)/eco_top
+
+eco-constraints: $(ECO_TOP_DIR)/constraints/stb_func.sdc
+
+$(ECO_TOP_DIR)/constraints/stb_func.sdc: constraints/stb_func.sdc constraints/stb_shift.sdc eco/constraints.patch
+	rm -rf $(ECO_TOP_DIR)/constraints
+	mkdir -p $(ECO_TOP_DIR)
+	cp -r constraints $(ECO_TOP_DIR)/
+	patch -s -d $(ECO_TOP_DIR) -p1 < eco/constraints.patch
+
+eco-top:
+	$(MAKE) --no-print-directory VARIANT=eco_top eco-top-stage
+
+eco-top-stage: eco-constraints
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
+	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco_top $(BUILD)/reports/asap7/stb/eco_top
+	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SDC=$(abspath $(ECO_TOP_DIR))/constraints/stb_func.sdc \
+	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
+	  $(ECO_OPENROAD) flow/eco_top.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco_top/6_0_eco.log'
 	$(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 

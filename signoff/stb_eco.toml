@@ -1,0 +1,90 @@
+# Rhyolite-STB store buffer, level stb, drain link revision
+
+# The revision's budgets come first, so that they bind ahead of the locked entries for the same ports
+include = ["signoff/stb_eco.limits.toml", "signoff/stb.limits.toml"]
+design = "design.json"
+
+# The revision is made on the routed base by make eco-top, with the constraints of eco/constraints.patch
+[files]
+synth = "build/stb/results/asap7/stb/base/1_2_yosys.v"
+odb = "build/stb/results/asap7/stb/eco_top/6_final.odb"
+gds = "build/stb/results/asap7/stb/eco_top/6_final.gds"
+
+# The logic, the clock tree, the ports and the outline are the base's; pins and port cells move
+[frozen]
+start = "build/stb/results/asap7/stb/base/6_final.odb"
+keep = ["logic", "clock_tree", "ports", "outline"]
+reason = "the drain pins move to the south edge and their port cells follow them"
+
+# The flow times scan enable free; sign-off holds it low in function mode
+[[mode]]
+name = "func"
+sdc = ["build/stb/eco_top/constraints/stb_func.sdc", "constraints/stb_func_case.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/stb/eco_top/constraints/stb_shift.sdc"]
+
+# The kit's model of the register file has other ports, so the project's own stands in
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/fakeregfile_32x46.sv"]
+
+# Every input is driven like the output stage of a neighbour's register, and every output
+# drives about 20 um of wire and the neighbour's input pin
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports in function mode, where scan enable holds them idle
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# While shifting, every port keeps at least the widest budget of the function mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.59]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized by two flops into its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers stay off the scan chains, so shifting leaves them as in function mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.request_toggle", "u_handshake.acknowledge"]
+reason = "the handshake toggles between the ring and core sides, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.config_hold"]
+reason = "ring configuration, held while the request toggle crosses and taken on its edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.forward_corrected_hold", "u_handshake.forward_uncorrectable_hold", "u_handshake.drain_corrected_hold", "u_handshake.drain_uncorrectable_hold", "u_handshake.page_parity_hold", "u_handshake.store_dropped_hold", "u_handshake.occupancy_hold"]
+reason = "core counts and occupancy, held while the acknowledge crosses and taken when the round trip ends"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["dr_addr[0]", "dr_addr[1]", "dr_addr[2]"]
+reason = "the drain link carries doubleword addresses, so the interface fixes bits 2 to 0 at zero"
