@@ -126,6 +126,18 @@ eco-top-stage: eco-constraints
 	$(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
+# Both revisions, for the hand-off targets
+VIEW_VARIANTS = base eco_top
+
+.PHONY: pin-orders
+# Pin orders for the neighbouring blocks, written from the routed databases of both revisions into
+# doc/pin_orders/VARIANT, where they are kept under version control
+pin-orders:
+	@for variant in $(VIEW_VARIANTS); do \
+	  PIN_ORDER_DB=$(BUILD)/results/asap7/stb/$$variant/6_final.odb PIN_ORDER_DIR=doc/pin_orders/$$variant \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || exit 1; \
+	done
+
 # Early sign-off and floorplan check on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
 FLOW_VARS = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
