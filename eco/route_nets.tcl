@@ -102,56 +102,62 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set term_box [$net getTermBBox]
-  if {[reaches [expr {[$term_box xMin] - 5000}] [expr {[$term_box yMin] - 5000}] \
-      [expr {[$term_box xMax] + 5000}] [expr {[$term_box yMax] + 5000}]]} {
-    set swire [odb::dbSWire_create $net ROUTED]
+  set swire NULL
 
-    # Segments, whose boxes carry their widths and end extensions
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![$shape isVia] && [reaches [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
-          incr boxes
+  # Segments, whose boxes carry their widths and end extensions
+  # Every held net is searched, since a wire can detour far from its pins.
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [reaches [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        if {$swire eq "NULL"} {
+          set swire [odb::dbSWire_create $net ROUTED]
         }
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        incr boxes
       }
     }
+  }
 
-    # Vias at their points, and patches from the raw wire data after their point
-    $decoder begin $wire
-    set x 0
-    set y 0
-    set index 0
-    set layer NULL
-    while {[set opcode [$decoder next]] != 12} {
-      switch $opcode {
-        0 - 1 - 2 - 3 {
-          set layer [$decoder getLayer]
-        }
-        4 - 5 {
-          lassign [$decoder getPoint] x y
-          set index [$decoder getJunctionId]
-        }
-        6 - 7 {
-          if {[reaches $x $y $x $y]} {
-            set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-            odb::dbSBox_create $swire $via $x $y NONE
-            incr boxes
+  # Vias at their points, and patches from the raw wire data after their point
+  $decoder begin $wire
+  set x 0
+  set y 0
+  set index 0
+  set layer NULL
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+        set index [$decoder getJunctionId]
+      }
+      6 - 7 {
+        if {[reaches $x $y $x $y]} {
+          if {$swire eq "NULL"} {
+            set swire [odb::dbSWire_create $net ROUTED]
           }
-          set index [$decoder getJunctionId]
+          set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+          odb::dbSBox_create $swire $via $x $y NONE
+          incr boxes
         }
-        8 {
-          while {([$wire getOpcode [incr index]] & 31) != 14} {}
-          set offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
-          lassign $offsets x1 y1 x2 y2
-          if {[reaches $x $y $x $y]} {
-            odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
-            incr boxes
+        set index [$decoder getJunctionId]
+      }
+      8 {
+        while {([$wire getOpcode [incr index]] & 31) != 14} {}
+        set offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        lassign $offsets x1 y1 x2 y2
+        if {[reaches $x $y $x $y]} {
+          if {$swire eq "NULL"} {
+            set swire [odb::dbSWire_create $net ROUTED]
           }
-          incr index 3
+          odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+          incr boxes
         }
+        incr index 3
       }
     }
   }
