@@ -5,10 +5,11 @@ The store buffer ``stb`` is one flat, hard block per core. Its pin sides
 assume the load pipes to the west, the store pipes and the reorder buffer to
 the north, and the L1 data cache to the east. It runs on the
 core clock and on the slower ring clock, has its supply pins on M9, and is
-delivered as two databases: the base, and the planned revision that moves
-the drain link to the south edge. This page lists what you need to place it
-on the chip. The port behaviour is in the Rhyolite-STB interface and the
-internal design in the Rhyolite-STB specification.
+delivered as two databases: the base, and the revision for the L1 data
+cache's revised floorplan, which moves the drain link to the south edge. This
+page lists what you need to place either of them on the chip. The port
+behaviour is in the Rhyolite-STB interface and the internal design in the
+Rhyolite-STB specification.
 
 Block
 -----
@@ -44,7 +45,9 @@ Clock          Period       Pin          Notes
                (100 MHz)    west half    uncertainty.
 ============== ============ ============ =====================================
 
-Inside the block the clock tree is built to 80 ps of skew and 350 ps of
+Both databases have the same clock pins and the same clock tree, because the
+revision leaves every clock cell and clock wire as it is. Inside the block
+the clock tree is built to 80 ps of skew and 350 ps of
 insertion delay. The port budgets below count from the mean clock arrival at
 the block's registers, so the chip's tree must deliver the ``clk`` pin about
 350 ps ahead of the clock at the neighbours' registers. The two clocks cross
@@ -60,9 +63,10 @@ generate test patterns.
 Resets
 ------
 
-``rst_n`` resets the core side and ``ring_rst_n`` the ring node. Both are
-asynchronous and active low, and each is synchronized inside the block into
-its own domain. They can be asserted together or alone.
+``rst_n`` resets the core side and ``ring_rst_n`` the ring node, in both
+databases alike. Both are asynchronous and active low, and each is
+synchronized inside the block into its own domain. They can be asserted
+together or alone.
 
 * Hold each reset low for at least four cycles of its own clock, with that
   clock running. The reset reaches the logic on the second edge and clears
@@ -87,14 +91,19 @@ signal reaches the pin. An output budget is the time that the chip may use
 after the pin, so the block's own delay to the pin is the period minus that
 figure.
 
+The revision changes two rows, marked below. Every other budget is the same
+in both databases.
+
 ============================== ====== ============== =========== ===========
 Ports                          Edge   Clock          Input (ps)  Output (ps)
 ============================== ====== ============== =========== ===========
 ``ldN_``                       West   ``clk``        530         470
-``lpaN_``                      West   ``clk``        530         470
+``lpaN_``, base                West   ``clk``        530         470
+``lpaN_``, revision            West   ``clk``        640         470
 ``saN_``, ``spaN_``, ``sdN_``  North  ``clk``        470         470
 ``rob_``                       North  ``clk``        590         590
-``dr_``                        East   ``clk``        470         470
+``dr_``, base                  East   ``clk``        470         470
+``dr_``, revision              South  ``clk``        470         590
 ``ring_``                      South  ``ring_clk``   4,000       4,000
 ``scan_en``, ``scan_in``,      South  ``clk``        590         590
 ``scan_out`` bits 0 to 7
@@ -102,14 +111,15 @@ Ports                          Edge   Clock          Input (ps)  Output (ps)
 bit 8
 ============================== ====== ============== =========== ===========
 
-In shift mode every scan port has 3,000 ps on its clock. In functional mode
-``scan_en`` must be held low.
+In shift mode every scan port has 3,000 ps on its clock, and every other
+port the widest budget of the functional mode (590 ps, and 640 ps for the
+inputs of the revision). In functional mode ``scan_en`` must be held low.
 
 Every input reaches a register before any logic, and every output leaves a
 register, with two exceptions. ``dr_ready`` drives the load enable of the
 drain output registers and the drain pointer directly, because a registered
 ready would send each store twice or halve the drain rate. The L1 must
-therefore deliver ``dr_ready`` within its 470 ps budget, and no path runs
+therefore deliver ``dr_ready`` within its 470 ps budget in both databases, and no path runs
 from ``dr_ready`` to an output in the same cycle. ``ring_out_ready`` drives
 the hold of the ring output register and the node's skid buffer in the same
 way, within its 4,000 ps budget on ``ring_clk``.
@@ -149,7 +159,10 @@ between its two layers. They come in this order:
    * - North edge, from west to east
      - ``sa0_``, ``sa1_``, ``rob_``, ``sd0_``, ``sd1_``, ``spa0_``,
        ``spa1_``
-   * - East edge, from 2 um to 40 um above the south-east corner
+   * - East edge, from 2 um to 40 um above the south-east corner (base)
+     - ``dr_``
+   * - South edge, from 2 um to 40 um west of the south-east corner
+       (revision)
      - ``dr_``
    * - South edge, from the west corner to the centre
      - ``ring_in_``, ``ring_node_id`` and ``ring_out_`` together, then
@@ -158,11 +171,31 @@ between its two layers. They come in this order:
 
 Within a group the pins are sorted by bit number, and by name within one bit
 number, with the single-bit ports first, so the buses of a group are
-interleaved bit by bit. The pin-order files delivered with each database give the exact
-position of every pin, and the neighbours' floorplans should follow them.
+interleaved bit by bit. The drain link therefore starts with ``dr_ready``
+and ``dr_valid`` next to the corner on both edges, followed by
+``dr_addr[0]``, ``dr_data[0]``, ``dr_mask[0]``, ``dr_addr[1]`` and so on.
 
-Planned revision
-----------------
+The pin-order files give the edge, order, layer and position of every pin
+that faces a neighbour, one file for each neighbour and database, and the
+neighbours' floorplans should follow them:
+
+========================================= ===================================
+Neighbour                                 File in ``doc/pin_orders/base``
+                                          and ``doc/pin_orders/eco_top``
+========================================= ===================================
+Load pipes                                ``load_pipes.txt``
+Store pipes and reorder buffer            ``store_pipes.txt``
+L1 data cache                             ``l1_data_cache.txt``
+Register ring                             ``ring.txt``
+========================================= ===================================
+
+They are written from the routed databases by ``make pin-orders``
+(``scripts/pin_order.tcl``). West and east edges are listed from south to
+north, north and south edges from west to east, and positions are the pin
+centres in um from the lower left corner of the die.
+
+Revision for the revised L1 floorplan
+-------------------------------------
 
 The L1 data cache has a revised floorplan that awaits approval. Both versions
 of the store buffer are delivered, so that either floorplan can be used.
@@ -175,27 +208,36 @@ Drain output budget             470 ps           590 ps
 Load physical-address input     530 ps           640 ps
 budget (``lpaN_``)
 All other budgets               As above         Unchanged
+Database                        Variant ``base`` Variant ``eco_top``
+Sign-off configuration          ``stb.toml``     ``stb_eco.toml``
 =============================== ================ =============================
 
-The revision is made as an engineering change on the routed base, by a
-script. The clock tree is frozen, so no clock cell is added, removed,
-resized or moved. The macros stay in place, at most 2% of the standard cells
-are added or moved, and the netlist stays equivalent to the frozen RTL. The
-drain output registers and the ``dr_ready`` enable tree are placed within
-15 um of the south-east corner in the base, so they serve both pin
-positions. The revision's report gives the clock tree comparison and the
-count of disturbed cells.
+The revision is made as an engineering change on the routed base by
+``make eco-top``, not by a new run of the flow. The clock tree is frozen, so
+no clock cell is added, removed, resized or moved. The macros stay in place,
+at most 2% of the standard cells are added or moved, and the netlist stays
+equivalent to the frozen RTL. The drain output registers and the
+``dr_ready`` enable tree are placed within 15 um of the south-east corner in
+the base, so they serve both pin positions, and only the output buffers and
+tie cells that stood by the old pins move with them. The revision's run
+record gives the clock tree comparison and the count of disturbed cells.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh.
-The supply is 0.70 V nominal and 0.63 V at the slow corner.
+``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh,
+with nine pin shapes for each supply. They are the same in both databases,
+because the revision changes no power wiring. The supply is 0.70 V nominal
+and 0.63 V at the slow corner.
 
-The block's limit is a static IR drop of 3% per rail, 21 mV at 0.70 V, with
-each macro counted at 1.0 mW, measured from its own M9 pins. The drop in the
-chip's grid up to those pins adds to it, so the chip must hold its own share
-within what is left of the chip-level limit.
+The IR-drop limit is shared between the levels, since their drops add. The
+block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
+counted at 1.0 mW, measured from its own M9 pins. The drop in the chip's grid
+up to those pins must stay within what is left of the chip-level limit after
+these 3%. Note that the routed base does not meet the block's share yet: run
+r10 measured 9.0% on ``VDD`` and 10.6% on ``VSS`` at the macros' supply pins
+(0.6% on average), and the power grid over the macros is being reworked.
+Until that is done, the chip should reserve the measured figures.
 
 Idle power is part of the package's budget across the 96 cores. With the
 buffer empty and the clock running, the standard-cell power must stay at or
@@ -205,22 +247,28 @@ macro port that has nothing to do.
 Hand-off views
 --------------
 
-Each of the two databases is delivered with these views, built by the
-Makefile from the repository:
+Each of the two databases is delivered with these views. ``make views``
+writes them from the routed databases into ``build/stb/views/base`` and
+``build/stb/views/eco_top``:
 
-=========== ==================================================================
-View        Contents
-=========== ==================================================================
-GDS         Final layout, with the macro layouts of the kit merged in
-LEF         Abstract with the pins, the obstructions and the M9 supply pins
-Liberty     Timing model of the block, one file for each corner
-Netlist     Final Verilog netlist with the scan chains
-SPEF        Extracted parasitics, one file for each corner
-SDC         Constraints of the functional and shift modes, with the budgets
-            above
-Pin orders  Position of every pin on its edge, for the neighbouring blocks
-=========== ==================================================================
+=============================== ==============================================
+File                            Contents
+=============================== ==============================================
+``stb.gds``                     Final layout, with the macro layouts of the kit
+                                merged in
+``stb.lef``                     Abstract with the pins, the obstructions and
+                                the M9 supply pins
+``stb_SS.lib``, ``stb_TT.lib``, Timing model of the block at each corner
+``stb_FF.lib``
+``stb.v``                       Final Verilog netlist with the scan chains
+``stb.spef``                    Extracted parasitics. ASAP7 has one set of
+                                RC rules, so this file serves every corner.
+``stb_func.sdc``,               Constraints of the functional mode, with the
+``stb_func_case.sdc``           budgets above
+``stb_shift.sdc``               Constraints of the shift mode
+=============================== ==============================================
 
-The Liberty model is written from an SDC without a driving cell on the clock
-port, one corner per session, so that its clock-to-output arcs match the
-flat timing of the block.
+The Liberty models are written from the functional constraints without a
+driving cell, one corner per session, so that their clock-to-output arcs match
+the flat timing of the block. The pin orders are kept in the repository, as
+described under Pins.
