@@ -126,10 +126,30 @@ eco-top-stage: eco-constraints
 	$(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
-# Both revisions, for the hand-off targets
+# Hand-off views of both revisions in $(BUILD)/views/VARIANT: GDS, netlist, SPEF, constraints by
+# mode, a LEF abstract and Liberty at SS, TT and FF, each corner in a session of its own
 VIEW_VARIANTS = base eco_top
+VIEW_CORNERS  = SS TT FF
 
-.PHONY: pin-orders
+.PHONY: views pin-orders
+views:
+	@for variant in $(VIEW_VARIANTS); do \
+	  results=$(BUILD)/results/asap7/stb/$$variant; dir=$(BUILD)/views/$$variant; \
+	  if [ $$variant = base ]; then sdc=constraints; else sdc=$(ECO_TOP_DIR)/constraints; fi; \
+	  echo "views: $$variant from $$results"; \
+	  mkdir -p $$dir || exit 1; \
+	  cp $$results/6_final.gds $$dir/stb.gds && cp $$results/6_final.v $$dir/stb.v && \
+	  cp $$results/6_final.spef $$dir/stb.spef && \
+	  cp $$sdc/stb_func.sdc constraints/stb_func_case.sdc $$sdc/stb_shift.sdc $$dir/ || exit 1; \
+	  grep -v set_driving_cell $$sdc/stb_func.sdc > $$dir/stb_func_model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_HOME=$(FLOW_HOME) VIEW_DB=$$results/6_final.odb VIEW_SDC=$$dir/stb_func_model.sdc VIEW_SPEF=$$dir/stb.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$$dir $(ECO_OPENROAD) scripts/block_views.tcl \
+	      > $$dir/stb_$$corner.log 2>&1 || { tail -5 $$dir/stb_$$corner.log; exit 1; }; \
+	    grep "^block_views:" $$dir/stb_$$corner.log; \
+	  done; \
+	done
+
 # Pin orders for the neighbouring blocks, written from the routed databases of both revisions into
 # doc/pin_orders/VARIANT, where they are kept under version control
 pin-orders:
