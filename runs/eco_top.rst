@@ -1,0 +1,130 @@
+eco_top: drain link on the south edge, as an ECO on the routed base
+===================================================================
+
+The revision for the L1 data cache's revised floorplan is made by
+``make eco-top`` (``flow/eco_top.tcl``) on the routed database of run r10,
+as the flow variant ``eco_top``. It moves the 130 drain-link pins from the
+east edge to the east half of the south edge, gives a copy of the
+constraints the revised budgets (``dr_`` outputs 590 ps, ``lpa0_`` and
+``lpa1_`` inputs 640 ps, from ``eco/constraints.patch``), and routes only
+the touched nets again, by the method of record eco_mechanics. Sign-off is
+``signoff/stb_eco.toml``. Everything ran at four threads.
+
+Steps
+-----
+
+#. The drain ports are found by name and placed from 2 um to 40 um west of
+   the south-east corner, on M5 and M7, in the order ``dr_ready``,
+   ``dr_valid``, then address, data and mask bit by bit, so the pins keep
+   the order and pitch (0.292 um) that they had on the east edge.
+#. The 120 cells that stood within 10 um of an old pin (117 output buffers
+   and the tie cells of ``dr_addr[2:0]``) go to the first row above their
+   new pin and are legalized with every other cell locked. Nine output
+   buffers further in, and the hold buffer behind ``dr_ready``, stay where
+   the drain logic needs them.
+#. With every other cell and net marked don't-touch, ``repair_design``
+   works on the drain nets alone. It found nothing to repair.
+#. The 1,950 cells that drive clock nets are compared with their record,
+   and the script stops if one was added, removed, resized or moved.
+#. The 130 port nets and the 117 nets behind the moved cells (247 in all)
+   are routed again in three groups.
+
+Hold is not repaired in the script. With placement estimates the whole
+block read -216 ps of hold on 1,031 endpoints, where sign-off's extracted
+parasitics give +3.7 ps, and the first attempt to repair it stopped on
+``RSZ-3009`` (no buffer can go on the ``dr_ready`` port net). Sign-off
+judges hold instead.
+
+Results
+-------
+
+Sign-off (``signoff run signoff/stb_eco.toml --only frozen,placement,
+routing,slack,clocks,sdc,constrained,goals -v``), run folder
+``/var/cache/stb/build/eco/signoff/eco_top_1``::
+
+    PASS  frozen       4 of 4 items passed, 291 s
+            pass logic: 0 changes
+            pass clock_tree: 0 changes
+            pass ports: 0 changes
+            pass outline: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=120 nets_rerouted=247
+            pass disturbed_cells_pct: 0.17008 (at most 2)
+
+========================================= =============== ================
+Figure                                    Base (r10)      eco_top
+========================================= =============== ================
+Clock tree (``frozen``)                   n/a             identical
+Cells added, removed, resized             n/a             0, 0, 0
+Cells moved                               n/a             120
+Disturbed share (added + moved)           n/a             0.17% (limit 2%)
+Nets routed again                         n/a             247
+Setup at SS, worst                        -61.6 ps        -61.6 ps
+Output setup at SS, worst                 +324.4 ps (1)   +309.8 ps (2)
+Setup at TT, worst                        +265.2 ps (3)   +254.4 ps (4)
+Hold, worst (FF)                          +3.7 ps         +3.7 ps
+Clock slew at TT                          77.2 ps         77.2 ps
+Port skew at SS                           27.4 ps         27.4 ps
+========================================= =============== ================
+
+(1) ``scan_out[6]``. (2) ``dr_data[58]`` against its 590 ps budget.
+(3) ``dr_ready`` to ``u_drain.dr_addr[17]``. (4) ``lpa0_valid`` to the
+check pipe's stage-0 clock gate, against its 640 ps budget.
+
+The setup miss at SS is the base's own (record r10, a lookup-pipe path
+far from the drain link), and so is the clock slew at TT. The revised
+budgets now give the worst output and the worst path at TT, and both keep
+more than 250 ps. The sign-off constraints as read carry the revised
+budgets on the ports (``effective.sdc`` of the run, in ns)::
+
+    set_input_delay 0.640000 -clock [get_clocks {clk}] -max ... [get_ports {lpa0_valid}]
+    set_output_delay 0.590000 -clock [get_clocks {clk}] -max ... [get_ports {dr_addr[3]}]
+
+Routing
+-------
+
+The 247 nets went to three routing sessions of about 1,000 um2 each. Every
+session read the DEF, held some 70,900 other nets (15,000 to 26,000 of
+their shapes fall in the area) and kept 1,200 to 1,900 of the 74,454 cells:
+
+=====  ======  ==========  ====================  ===========  ======  =======
+Group  Nets    Area (um2)  Markers by pass       Preparation  Router  Session
+=====  ======  ==========  ====================  ===========  ======  =======
+1      112     1,273       24, 0                 64 s         83 s    2:27
+2      46      949         15, 2, 0              51 s         76 s    2:10
+3      89      745         21, 6, 5, 0           54 s         68 s    2:04
+=====  ======  ==========  ====================  ===========  ======  =======
+
+The edit session took a minute and a half, the three routing sessions 6 min
+47 s, the splice a few seconds, and the flow's final report and GDS 9
+minutes.
+
+The first run of the revision left two shorts that sign-off's routing check
+found and the router never saw::
+
+    fail shorts: 2 shorts: net10417 to net1406 on M2 at 167.499 9.945 um, net10325 to net1462 on M4 at 166.517 8.796 um
+
+Both ``net10417`` and ``net10325`` are held nets whose pins lie 27 um and
+more north of the drain area, but whose wires detour through it. The
+routing session had picked the held nets to copy by their pins, so it
+dropped these two. It now tests every held net's shapes one by one. Run
+again with that change, the router's own checker over the drain area
+(x from 143 to 188.6 um, y up to 49 um) finds the same 52 markers on
+``eco_top`` as on the clean base r10, all at the checker's tile edges, and
+none more. Sign-off's routing check has not yet been run on this second
+result.
+
+What failed or was not run
+--------------------------
+
+* Sign-off's routing check on the rerouted result (above), and the run
+  folder's other checks were made on the first result, whose routing
+  differs only in the two shorts' nets.
+* equiv, rtl, gatesim, crossings, power, ir, drc and lvs were not run on
+  ``eco_top``. The [frozen] logic check found no change of the netlist but
+  the moves.
+* The goals on the bench's throughput report no figure under ``--only``,
+  as the bench was not run.
+* The idle power ratio (``make check-power`` on the ``eco_top`` database)
+  was not run. The revision changes no logic, clock gate or clock wire, so
+  the base's 12.3% is expected to hold.
+* ``make views`` was not run on either database.
