@@ -130,10 +130,12 @@ split into three groups. The first group routed clean. The second kept four
 M2 shorts against held wiring from its fifth pass to its eleventh, each
 stubborn pass taking three to five minutes, which led to the limit of ten
 passes and the later groups for marked nets. A whole run of ``make eco``
-with that limit was under way when this record was written (group 1 of the
-new split: 252 markers after the first pass, 4 after the fourth), and its
-sign-off (slack, hold and routing) has not been run, so setup and hold of
-the timing ECO are not yet known from sign-off.
+with that limit was then started. Its first group (41 nets, 4,936 um2)
+routed clean in 17 min 36 s (markers 252, 24, 10, 5, 4, 4, 0), and the run
+was stopped in its second group to keep to the time set for this work. So
+the timing ECO has not yet been routed to the end with this method, the
+second-chance groups have not yet been exercised, and its setup, hold and
+routing are not yet known from sign-off.
 
 At four threads the router's first two passes take one to one and a half
 minutes for every 1,000 um2 that the changed nets reach, and the later
