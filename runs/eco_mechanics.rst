@@ -8,7 +8,8 @@ rest of the block. Its first run (record r10) repaired the netlist in
 minutes, but the incremental detailed route took 68 minutes for its first
 pass, left 3,938 markers and was stopped in its second pass. This record
 gives the cause, the routing method that replaced it, and the figures of the
-same repair on r10 before and after. Every run here used four threads.
+same repair on r10 before and after. Every run of the new method used four
+threads.
 
 Cause
 -----
@@ -25,8 +26,8 @@ through the whole block (lines from its log)::
 
 The pass held 28 GB at eight threads, which no longer fits beside the main
 flow, and its markers were not examined one by one. The 373 M1 spacing
-markers stood next to new and resized cells that abut cells whose pin access
-the router had chosen for their old neighbours.
+markers lie next to new and resized cells, most likely where such a cell
+abuts a neighbour whose pin access the router had chosen for the old cell.
 
 Trials
 ------
