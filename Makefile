@@ -63,26 +63,106 @@ finish: route
 # Timing ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive
 # repair_timing, then only the changed nets are routed again (flow/eco.tcl), and the flow's final
 # report and GDS steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
-ECO_SOURCE      = $(abspath $(BUILD))/results/asap7/stb/base
-ECO_SPEF        = $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
-ECO_HOLD_MARGIN = 5
-ECO_THREADS     = 8
-ECO_VARS        = $(BUILD)/objects/asap7/stb/eco/vars.sh
+# The thread count is fixed, because the detailed router repeats a run exactly only at one count.
+ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
+ECO_SPEF        ?= $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
+ECO_HOLD_MARGIN  = 5
+ECO_THREADS      = 4
+ECO_MEMORY       = 15000000000
+ECO_VARS         = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
+ECO_OPENROAD     = prlimit --as=$(ECO_MEMORY) -- openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
-.PHONY: eco
+# Route the changed nets group by group in sessions of their own, then splice their wiring into
+# the patched database. Nets with markers left, and the held nets in their way, are routed again
+# in up to two more groups.
+define eco_route
+	bash -c 'set -o pipefail; . $(ECO_VARS) && \
+	  route() { ECO_GROUP=$$1 $(ECO_OPENROAD) eco/route_nets.tcl 2>&1 | \
+	    tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_route_$$(basename $$1 .txt | sed "s/.*_//").log; } && \
+	  groups=$$(ls $$RESULTS_DIR/6_0_eco_nets_*.txt | wc -l) && \
+	  for number in $$(seq 1 $$groups); do route $$RESULTS_DIR/6_0_eco_nets_$$number.txt || exit 1; done && \
+	  for number in $$(seq $$((groups + 1)) $$((groups + 2))); do \
+	    [ -s $$RESULTS_DIR/6_0_eco_blockers.txt ] || break; \
+	    sort -u $$RESULTS_DIR/6_0_eco_blockers.txt > $$RESULTS_DIR/6_0_eco_nets_$$number.txt; \
+	    rm $$RESULTS_DIR/6_0_eco_blockers.txt; \
+	    route $$RESULTS_DIR/6_0_eco_nets_$$number.txt || exit 1; \
+	  done && \
+	  if [ -s $$RESULTS_DIR/6_0_eco_blockers.txt ]; then echo "eco: markers left after the last group"; exit 1; fi && \
+	  $(ECO_OPENROAD) eco/splice.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_splice.log'
+endef
+
+.PHONY: eco eco-stage eco-top eco-top-stage eco-constraints
 eco:
 	$(MAKE) --no-print-directory VARIANT=eco eco-stage
 
-.PHONY: eco-stage
 eco-stage:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl \
-	  2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_report do-gds
+	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
+	$(eco_route)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+
+# Drain link revision on the routed base, as the variant eco_top (flow/eco_top.tcl): the drain
+# pins move to the south edge, their port cells follow, and only the touched nets are routed again.
+# Its constraints are the frozen ones with eco/constraints.patch applied to a copy.
+# Judge it with: signoff run signoff/stb_eco.toml
+ECO_TOP_DIR = $(BUILD)/eco_top
+
+eco-constraints: $(ECO_TOP_DIR)/constraints/stb_func.sdc
+
+$(ECO_TOP_DIR)/constraints/stb_func.sdc: constraints/stb_func.sdc constraints/stb_shift.sdc eco/constraints.patch
+	rm -rf $(ECO_TOP_DIR)/constraints
+	mkdir -p $(ECO_TOP_DIR)
+	cp -r constraints $(ECO_TOP_DIR)/
+	patch -s -d $(ECO_TOP_DIR) -p1 < eco/constraints.patch
+
+eco-top:
+	$(MAKE) --no-print-directory VARIANT=eco_top eco-top-stage
+
+eco-top-stage: eco-constraints
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
+	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco_top $(BUILD)/reports/asap7/stb/eco_top
+	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SDC=$(abspath $(ECO_TOP_DIR))/constraints/stb_func.sdc \
+	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
+	  $(ECO_OPENROAD) flow/eco_top.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco_top/6_0_eco.log'
+	$(eco_route)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+
+# Hand-off views of both revisions in $(BUILD)/views/VARIANT: GDS, netlist, SPEF, constraints by
+# mode, a LEF abstract and Liberty at SS, TT and FF, each corner in a session of its own
+VIEW_VARIANTS = base eco_top
+VIEW_CORNERS  = SS TT FF
+
+.PHONY: views pin-orders
+views:
+	@for variant in $(VIEW_VARIANTS); do \
+	  results=$(BUILD)/results/asap7/stb/$$variant; dir=$(BUILD)/views/$$variant; \
+	  if [ $$variant = base ]; then sdc=constraints; else sdc=$(ECO_TOP_DIR)/constraints; fi; \
+	  echo "views: $$variant from $$results"; \
+	  mkdir -p $$dir || exit 1; \
+	  cp $$results/6_final.gds $$dir/stb.gds && cp $$results/6_final.v $$dir/stb.v && \
+	  cp $$results/6_final.spef $$dir/stb.spef && \
+	  cp $$sdc/stb_func.sdc constraints/stb_func_case.sdc $$sdc/stb_shift.sdc $$dir/ || exit 1; \
+	  grep -v set_driving_cell $$sdc/stb_func.sdc > $$dir/stb_func_model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_HOME=$(FLOW_HOME) VIEW_DB=$$results/6_final.odb VIEW_SDC=$$dir/stb_func_model.sdc VIEW_SPEF=$$dir/stb.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$$dir $(ECO_OPENROAD) scripts/block_views.tcl \
+	      > $$dir/stb_$$corner.log 2>&1 || { tail -5 $$dir/stb_$$corner.log; exit 1; }; \
+	    grep "^block_views:" $$dir/stb_$$corner.log; \
+	  done; \
+	done
+
+# Pin orders for the neighbouring blocks, written from the routed databases of both revisions into
+# doc/pin_orders/VARIANT, where they are kept under version control
+pin-orders:
+	@for variant in $(VIEW_VARIANTS); do \
+	  PIN_ORDER_DB=$(BUILD)/results/asap7/stb/$$variant/6_final.odb PIN_ORDER_DIR=doc/pin_orders/$$variant \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || exit 1; \
+	done
 
 # Early sign-off and floorplan check on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
