@@ -251,11 +251,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
 
-# Full sign-off from a clean checkout: the layout to GDS, the signoff command and the own scripts
+# Full sign-off from a clean checkout: the layout to GDS, the signoff command and the own scripts,
+# then the drain link revision on that layout, with its own configuration and scripts
 # The own scripts read the parasitics that the signoff command extracted, one file per corner.
-SIGNOFF_SPEF = build/signoff/stb/parasitics/{corner}.spef
+SIGNOFF_SPEF     = build/signoff/stb/parasitics/{corner}.spef
+SIGNOFF_ECO_SPEF = build/signoff/stb_eco/parasitics/{corner}.spef
 signoff: finish
 	signoff run signoff/stb.toml -j 8 --record; status=$$?; \
 	$(MAKE) -k --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
-	echo "signoff: command exit $$status, own scripts exit $$own"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	$(MAKE) --no-print-directory eco-top && signoff run signoff/stb_eco.toml -j 8 --record; eco=$$?; \
+	$(MAKE) -k --no-print-directory check-own VARIANT=eco_top SPEF='$(SIGNOFF_ECO_SPEF)'; eco_own=$$?; \
+	echo "signoff: base exit $$status, own scripts $$own; drain link revision exit $$eco, own scripts $$eco_own"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]

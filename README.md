@@ -6,7 +6,7 @@ Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server 
 
 A 12 x 8.4 um detail at the centre of the routed block is in [doc/images/stb_routed_detail.png](doc/images/stb_routed_detail.png), and the placement by unit (run r09, the same placement as r10) in [doc/images/stb_placed.png](doc/images/stb_placed.png).
 
-The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS once (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`), and `make signoff` has run to its end on it in both modes. The table below gives that run's figures. The flow has changed since, for every miss below (runs r11 and r12, see What is open); run r12 has reached global route with the current flow and is not yet routed. In run r10 the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. In r10, detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
+The block is **not signed off**. The current RTL (commit `8653560`) has been taken from synthesis to the GDS once (run r10, started from commit `88725bf`, whose flow files are those of commit `1d0e9c3`), and `make signoff` has run to its end on it in both modes. The table below gives that run's figures. The flow has changed since, for every miss below (runs r11 and r12, see What is open); run r12 reached global route with the current flow (+30.0 ps setup and +15.0 ps hold on the fitted estimates, no overflow), and its detailed route was lost in the second pass (record r12). In run r10 the `signoff run` ended SIGNOFF FAIL with 23 checks passed and six failed (setup at SS by 61.6 ps, data and clock slew, IR drop at the macros, one DRC rule of the power grid, and the missing run record), every one of them listed in `signoff/pending` with its figure and cause. In r10, detailed routing is clean (0 markers, no open or short), the GDS traces to the database (lvs), hold passes at every corner, and the function, equivalence, crossing and gate-level checks pass on the final netlist. The RTL was frozen at commit `e0bf66e`; three changes followed with their reasons, listed in the specification's RTL freeze section.
 
 The block is flat, so sign-off's timing of it is the flat timing; there is no hierarchy to time across.
 
@@ -43,10 +43,11 @@ Figures come from the runs named and are recorded in [runs/](runs/runs.rst): r10
 Every miss of run r10 stands in `signoff/pending` with its figure and cause. The flow has changed since r10 to remove the causes, and run r12 carries the changes:
 
 - Setup at SS (-61.6 ps) and data slew (246 pins): global route estimated the long nets 8% under their extracted capacitance (19% at the tenth percentile), so its repair aimed at the wrong delays, and weak drivers on long nets into the lookup pipes' match trees gave most of the miss. `flow/parasitics.tcl` now holds layer figures fitted on r10's extraction (`runs/r11_estimates.rst`, `scripts/rc_compare.py`), and the repairs aim 30 ps, 25% of slew and 20% of capacitance past the limits. On r10's own global routes the new figures read -42.7 ps, against -61.6 ps extracted and +0.58 ps before. Run r12 ended global route at +30.0 ps setup and +15.0 ps hold with the new figures, with no overflow; it is not yet routed or extracted.
-- Routing time (3 hours 20 minutes for r10's detailed route, 26,664 markers after the first pass): `flow/config.mk` pads every cell by one site, and `flow/pre_global_route.tcl` lowers M2 to M4 further (0.55, 0.4, 0.3). Stronger figures (0.65, 0.5, 0.35) overflowed and detoured 193 nets in run r11, which was stopped (`runs/r11_padding_and_layers.rst`). Thread counts are pinned per stage in the `Makefile` (8 to global route, 12 for detailed route and finish).
+- Routing time (3 hours 20 minutes for r10's detailed route, 26,664 markers after the first pass): `flow/config.mk` pads every cell by one site, and `flow/pre_global_route.tcl` lowers M2 to M4 further (0.55, 0.4, 0.3). Stronger figures (0.65, 0.5, 0.35) overflowed and detoured 193 nets in run r11, which was stopped (`runs/r11_padding_and_layers.rst`). In run r12 the first pass of the router left 21,457 markers in 40 minutes at 12 threads (r10: 26,664), still mostly end-of-line keep-out and shorts on M2, so the target of about 90 minutes is not met; the route was then killed by the kernel for memory, with a CI run beside it (`runs/r12_global_route.rst`). Thread counts are pinned per stage in the `Makefile` (8 to global route, 12 for detailed route and finish).
 - Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): clock wires are now estimated from r10's extraction, and `flow/clock_slew.tcl` upsizes every clock driver whose register or macro pins are over 70 ps at the slow corner after the tree (28 drivers in r12). Not yet judged on an extracted layout.
 - IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): `flow/pdn.tcl` now gives every macro 0.312 um M5 straps with stacks to an M8 mesh at 10.8 um, M9 at 10.8 um, and via stacks at most five cuts tall. On the floorplan, with every macro at 2.5 mW and sign-off's resistances, OpenROAD's solver reads 0.98% (`VDD`) and 0.89% (`VSS`) against 2.54% and 2.60% for r10's grid (derivation in the specification's IR drop section). Not yet judged by sign-off.
-- The timing ECO stage (`make eco`) took 68 minutes for its first routing pass on r10 and left 3,938 markers; it is not yet usable.
+- The timing ECO stage (`make eco`) took 68 minutes for its first routing pass on r10 and left 3,938 markers, because the router took every net's guides. It now routes only the changed nets, in sessions cut down to the area they reach and read from the DEF, with every other wire held as special wiring, and splices the result back (`eco/`, `runs/eco_mechanics.rst`). Its first group of 41 nets routed clean in 18 minutes at four threads; the whole stage has not yet run to its end and been signed off.
+- Drain link revision (`make eco-top`, `signoff/stb_eco.toml`): run on r10's layout, it moved 120 cells and no clock cell (0.17% disturbed, limit 2%; `frozen` passes for logic, clock tree, ports and outline), routed 247 nets again in 7 minutes, and holds the revised budgets (worst drain output +309.8 ps at SS against 590 ps). It inherits the base's misses (setup at SS -61.6 ps, clock slew at TT), and equiv, gatesim, power, ir, drc and lvs have not been run on it (`runs/eco_top.rst`). `make views` is written and has not been run.
 - `runs/signoff.csv`: `make signoff` now passes `--record`; no full run has been made with it yet.
 
 ## Using the repository
@@ -59,7 +60,7 @@ It runs `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` (flow stages in `build/stb`), `make check-own` (own scripts for SLVT share, skew, idle power, scan shift, reset and outline), `make routed-picture` (the pictures of the routed layout), and `make model` (the Murphi models, outside CI; needs the Debian package `rumur`).
 
-The full sign-off is `make signoff`: from a clean checkout it builds the layout to the GDS, runs `signoff run signoff/stb.toml` in both modes at SS, TT and FF, and then every own script on the parasitics that sign-off extracted (`build/signoff/stb/parasitics/{corner}.spef`). In run r10 the build took about 4.5 hours (detailed routing 3 hours 20 minutes at 14 threads) and the sign-off run 31 minutes. The thread counts are fixed in the `Makefile` (`FLOW_THREADS` 8 through global route, `ROUTE_THREADS` 12 for detailed route and finish), since the router's result depends on them. `make eco` then runs the timing ECO stage on the routed database as the flow variant `eco`, judged with `signoff run signoff/stb.toml -D variant=eco`.
+The full sign-off is `make signoff`: from a clean checkout it builds the layout to the GDS, runs `signoff run signoff/stb.toml` in both modes at SS, TT and FF, and then every own script on the parasitics that sign-off extracted (`build/signoff/stb/parasitics/{corner}.spef`). In run r10 the build took about 4.5 hours (detailed routing 3 hours 20 minutes at 14 threads) and the sign-off run 31 minutes. The thread counts are fixed in the `Makefile` (`FLOW_THREADS` 8 through global route, `ROUTE_THREADS` 12 for detailed route and finish), since the router's result depends on them. It then builds the drain link revision (`make eco-top`) on that layout and signs it off with `signoff/stb_eco.toml` and the own scripts. `make eco` runs the timing ECO stage on the routed database as the flow variant `eco`, judged with `signoff run signoff/stb.toml -D variant=eco`. `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode) under `build/`, and `make pin-orders` writes the neighbours' pin orders into `doc/pin_orders/`.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`, for the layout picture) and rumur.
 
