@@ -226,18 +226,23 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh,
-with nine pin shapes for each supply. They are the same in both databases,
-because the revision changes no power wiring. The supply is 0.70 V nominal
+with nine pin shapes for each supply in the routed base of run r10 (21.6 um
+pitch). They are the same in both databases, because the revision changes no
+power wiring. The current flow puts M8 and M9 at a 10.8 um pitch, which
+doubles the pin shapes; the next routed base will carry them. The supply is 0.70 V nominal
 and 0.63 V at the slow corner.
 
 The IR-drop limit is shared between the levels, since their drops add. The
 block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
-counted at 1.0 mW, measured from its own M9 pins. The drop in the chip's grid
+at the 2.0 to 2.5 mW that the workload gives it, measured from its own M9
+pins. The drop in the chip's grid
 up to those pins must stay within what is left of the chip-level limit after
 these 3%. Note that the routed base does not meet the block's share yet: run
 r10 measured 9.0% on ``VDD`` and 10.6% on ``VSS`` at the macros' supply pins
-(0.6% on average), and the power grid over the macros is being reworked.
-Until that is done, the chip should reserve the measured figures.
+(0.6% on average). The current flow's grid solves to 0.98% and 0.89% for
+the macros alone on the floorplan (the specification's IR drop section) and
+has not yet been routed. Until a routed base meets the share, the chip should
+reserve the measured figures.
 
 Idle power is part of the package's budget across the 96 cores. With the
 buffer empty and the clock running, the standard-cell power must stay at or
