@@ -143,3 +143,33 @@ minutes for every 1,000 um2 that the changed nets reach, and the later
 passes only the areas of their markers. The timing ECO's routing is
 therefore expected to take 30 to 45 minutes, against 1 hour 8 minutes for
 the first run's first pass alone.
+
+A whole run on r10
+------------------
+
+``make eco`` was then run on r10's database with sign-off's parasitics, at
+the committed four threads (log of the run folder ``p10``, variant ``eco``).
+For its first 75 minutes a twelve-thread detailed route of run r12 shared
+the 15 cores, so its times are long by an unknown share.
+
+The repair found 44 slew and 1 capacitance violations (44 buffers in 45
+nets, 3 cells resized) and 28 setup endpoints (39 cells resized, 10 up and
+29 in threshold voltage), and added one hold buffer. 58 cells were
+legalized, and 149 nets went to four groups:
+
+=====  ======  ===============  ==============  =====================
+Group  Nets    Area reached     Router time     Nets left with markers
+=====  ======  ===============  ==============  =====================
+1      29      4,412 um2        20 min 13 s     2
+2      32      4,065 um2        23 min 30 s     4
+3      43      3,324 um2        27 min 29 s     8
+4      45      3,502 um2        29 min 57 s     4
+=====  ======  ===============  ==============  =====================
+
+Every group stopped at its limit of ten passes with a few nets still
+marked, so the 18 marked nets and the held nets in their way went on to the
+second-chance groups, which were still routing when the session ended.
+Routing took 1 hour 41 minutes for the four groups, against the 30 to 45
+minutes expected above, and the stage is not yet usable for closure: the
+markers that outlast ten passes, not the area, set its time. Its result has
+not been extracted or signed off.
