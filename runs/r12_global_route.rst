@@ -55,8 +55,12 @@ detailed route of about 90 minutes.
 
 Twenty minutes into the second pass, with the router at 27 GB, the kernel's
 out-of-memory killer stopped it: a CI run had been started beside it on the
-same 47 GB machine. Nothing of r12 was routed, extracted or signed off. A
-detailed route of this block must run alone on the machine.
+same 47 GB machine. A second start of the same route, from the same global
+route at the same twelve threads, repeated the first pass exactly (21,457
+markers, 45 min 30 s beside a four-thread ECO run); it was stopped by hand
+halfway through the second pass (15,853 markers there) to give the cores to
+that ECO run. Nothing of r12 was routed, extracted or signed off. A detailed
+route of this block must run alone on the machine.
 
 Next
 ----

@@ -46,7 +46,7 @@ Every miss of run r10 stands in `signoff/pending` with its figure and cause. The
 - Routing time (3 hours 20 minutes for r10's detailed route, 26,664 markers after the first pass): `flow/config.mk` pads every cell by one site, and `flow/pre_global_route.tcl` lowers M2 to M4 further (0.55, 0.4, 0.3). Stronger figures (0.65, 0.5, 0.35) overflowed and detoured 193 nets in run r11, which was stopped (`runs/r11_padding_and_layers.rst`). In run r12 the first pass of the router left 21,457 markers in 40 minutes at 12 threads (r10: 26,664), still mostly end-of-line keep-out and shorts on M2, so the target of about 90 minutes is not met; the route was then killed by the kernel for memory, with a CI run beside it (`runs/r12_global_route.rst`). Thread counts are pinned per stage in the `Makefile` (8 to global route, 12 for detailed route and finish).
 - Clock slew at TT (37 pins) and clock skew at SS (86.2 ps): clock wires are now estimated from r10's extraction, and `flow/clock_slew.tcl` upsizes every clock driver whose register or macro pins are over 70 ps at the slow corner after the tree (28 drivers in r12). Not yet judged on an extracted layout.
 - IR drop at the macros (9.0% and 10.6%) and DRC rule M6.W.2 (79 markers): `flow/pdn.tcl` now gives every macro 0.312 um M5 straps with stacks to an M8 mesh at 10.8 um, M9 at 10.8 um, and via stacks at most five cuts tall. On the floorplan, with every macro at 2.5 mW and sign-off's resistances, OpenROAD's solver reads 0.98% (`VDD`) and 0.89% (`VSS`) against 2.54% and 2.60% for r10's grid (derivation in the specification's IR drop section). Not yet judged by sign-off.
-- The timing ECO stage (`make eco`) took 68 minutes for its first routing pass on r10 and left 3,938 markers, because the router took every net's guides. It now routes only the changed nets, in sessions cut down to the area they reach and read from the DEF, with every other wire held as special wiring, and splices the result back (`eco/`, `runs/eco_mechanics.rst`). Its first group of 41 nets routed clean in 18 minutes at four threads; the whole stage has not yet run to its end and been signed off.
+- The timing ECO stage (`make eco`) took 68 minutes for its first routing pass on r10 and left 3,938 markers, because the router took every net's guides. It now routes only the changed nets, in sessions cut down to the area they reach and read from the DEF, with every other wire held as special wiring, and splices the result back (`eco/`, `runs/eco_mechanics.rst`). A whole run on r10 routed its four groups of changed nets in 1 hour 41 minutes at four threads, each leaving a few nets marked for the second-chance groups, and had not finished when the work stopped; nothing of it is signed off.
 - Drain link revision (`make eco-top`, `signoff/stb_eco.toml`): run on r10's layout, it moved 120 cells and no clock cell (0.17% disturbed, limit 2%; `frozen` passes for logic, clock tree, ports and outline), routed 247 nets again in 7 minutes, and holds the revised budgets (worst drain output +309.8 ps at SS against 590 ps). It inherits the base's misses (setup at SS -61.6 ps, clock slew at TT), and equiv, gatesim, power, ir, drc and lvs have not been run on it (`runs/eco_top.rst`). `make views` is written and has not been run.
 - `runs/signoff.csv`: `make signoff` now passes `--record`; no full run has been made with it yet.
 
