@@ -132,8 +132,9 @@ eco-top-stage: eco-constraints
 	$(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
-# Hand-off views of both revisions in $(BUILD)/views/VARIANT: GDS, netlist, SPEF, constraints by
-# mode, a LEF abstract and Liberty at SS, TT and FF, each corner in a session of its own
+# Hand-off views of both revisions in $(BUILD)/views/VARIANT: GDS, netlist, sign-off's SPEF at each
+# corner, constraints by mode, a LEF abstract and Liberty at SS, TT and FF, each corner in a session
+# of its own and timed on that corner's extraction. Run after make signoff, which extracts.
 VIEW_VARIANTS = base eco_top
 VIEW_CORNERS  = SS TT FF
 
@@ -141,15 +142,16 @@ VIEW_CORNERS  = SS TT FF
 views:
 	@for variant in $(VIEW_VARIANTS); do \
 	  results=$(BUILD)/results/asap7/stb/$$variant; dir=$(BUILD)/views/$$variant; \
-	  if [ $$variant = base ]; then sdc=constraints; else sdc=$(ECO_TOP_DIR)/constraints; fi; \
-	  echo "views: $$variant from $$results"; \
+	  if [ $$variant = base ]; then sdc=constraints; spef=$(dir $(SIGNOFF_SPEF)); \
+	  else sdc=$(ECO_TOP_DIR)/constraints; spef=$(dir $(SIGNOFF_ECO_SPEF)); fi; \
+	  echo "views: $$variant from $$results and $$spef"; \
 	  mkdir -p $$dir || exit 1; \
 	  cp $$results/6_final.gds $$dir/stb.gds && cp $$results/6_final.v $$dir/stb.v && \
-	  cp $$results/6_final.spef $$dir/stb.spef && \
 	  cp $$sdc/stb_func.sdc constraints/stb_func_case.sdc $$sdc/stb_shift.sdc $$dir/ || exit 1; \
 	  grep -v set_driving_cell $$sdc/stb_func.sdc > $$dir/stb_func_model.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
-	    FLOW_HOME=$(FLOW_HOME) VIEW_DB=$$results/6_final.odb VIEW_SDC=$$dir/stb_func_model.sdc VIEW_SPEF=$$dir/stb.spef \
+	    cp $$spef/$$corner.spef $$dir/stb_$$corner.spef || exit 1; \
+	    FLOW_HOME=$(FLOW_HOME) VIEW_DB=$$results/6_final.odb VIEW_SDC=$$dir/stb_func_model.sdc VIEW_SPEF=$$dir/stb_$$corner.spef \
 	    VIEW_CORNER=$$corner VIEW_DIR=$$dir $(ECO_OPENROAD) scripts/block_views.tcl \
 	      > $$dir/stb_$$corner.log 2>&1 || { tail -5 $$dir/stb_$$corner.log; exit 1; }; \
 	    grep "^block_views:" $$dir/stb_$$corner.log; \
