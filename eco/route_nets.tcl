@@ -185,6 +185,11 @@ puts "eco: $removed cells left out, [llength [$block getInsts]] kept, [expr {[cl
 
 # Route
 # Markers that outlast ten passes meet held wiring, which the router cannot move.
+# A session read from the DEF has none of the routing layers that global route keeps in the
+# database, and the router would otherwise take M8, M9 and the pad layer as well: on r10 the
+# groups laid up to 64 um of signal wire on M8 and left minimum-cut markers on the pad layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set start [clock seconds]
 set report $::env(REPORTS_DIR)/6_0_eco_route_drc_$number.rpt
 detailed_route -droute_end_iter 10 -verbose 1 -output_drc $report
