@@ -67,6 +67,8 @@ finish: route
 ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
 ECO_SPEF        ?= $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
 ECO_HOLD_MARGIN  = 5
+# all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only
+ECO_MOVES       ?= all
 ECO_THREADS      = 4
 ECO_MEMORY       = 15000000000
 ECO_VARS         = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
@@ -79,7 +81,7 @@ define eco_route
 	bash -c 'set -o pipefail; . $(ECO_VARS) && \
 	  route() { ECO_GROUP=$$1 $(ECO_OPENROAD) eco/route_nets.tcl 2>&1 | \
 	    tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco_route_$$(basename $$1 .txt | sed "s/.*_//").log; } && \
-	  groups=$$(ls $$RESULTS_DIR/6_0_eco_nets_*.txt | wc -l) && \
+	  groups=$$(find $$RESULTS_DIR -maxdepth 1 -name "6_0_eco_nets_*.txt" | wc -l) && \
 	  for number in $$(seq 1 $$groups); do route $$RESULTS_DIR/6_0_eco_nets_$$number.txt || exit 1; done && \
 	  for number in $$(seq $$((groups + 1)) $$((groups + 2))); do \
 	    [ -s $$RESULTS_DIR/6_0_eco_blockers.txt ] || break; \
@@ -99,7 +101,7 @@ eco-stage:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
-	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=$(ECO_MOVES) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
 	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
 	$(eco_route)

@@ -133,6 +133,10 @@ proc eco_write_patch {names {group_tiles 3000}} {
   set groups [expr {max(1, ($total + $group_tiles - 1) / $group_tiles)}]
   file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_nets_*.txt $::env(RESULTS_DIR)/6_0_eco_wires_*.tcl \
     $::env(RESULTS_DIR)/6_0_eco_blockers.txt]
+  if {[llength $names] == 0} {
+    puts "eco: patched database written to $::env(RESULTS_DIR), with no net to route again"
+    return
+  }
   set group 1
   set area 0
   set members {}

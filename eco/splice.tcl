@@ -4,7 +4,7 @@ read_db $::env(RESULTS_DIR)/6_0_eco.odb
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] wiring.tcl]
-set lists [lsort -dictionary [glob $::env(RESULTS_DIR)/6_0_eco_nets_*.txt]]
+set lists [lsort -dictionary [glob -nocomplain $::env(RESULTS_DIR)/6_0_eco_nets_*.txt]]
 foreach list $lists {
   source [string map {_nets_ _wires_ .txt .tcl} $list]
 }

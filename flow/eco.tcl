@@ -50,10 +50,16 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # The routed wires are longer than the global-route estimate where the router detoured, so slew
 # limits come first, then setup, then hold, which must not undo setup.
+# With ECO_MOVES = vt, setup is repaired by threshold-voltage swaps alone, which keep every pin in
+# place, so that no wire is routed again and only the GDS is written anew.
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
+} else {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Legalize the new and resized cells, and leave their nets to the routing session
 eco_legalize
