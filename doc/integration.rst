@@ -54,6 +54,14 @@ the block's registers, so the chip's tree must deliver the ``clk`` pin about
 only through two-flop synchronizers inside the block, so no timing relation
 between them is needed.
 
+In the routed base of run r12 the block's own clock tree reads 52.6 ps of
+skew and 303.2 ps of insertion at SS (mean arrival at the port registers
+267.6 ps), on sign-off's extracted parasitics. Hold inside the block passes
+at every corner but by little: +2.2 ps at FF, on the path from the input
+``lpa1_mask[4]`` to the check pipe. A chip's flat timing can read hold
+inside a block a few picoseconds worse than the block alone, so the chip's
+hold check should look at the ``lpa0_`` and ``lpa1_`` inputs first.
+
 In shift mode both clocks run at 10 ns and ``scan_en`` is high. Chains 0 to
 7 shift on ``clk`` and chain 8 on ``ring_clk``. Each chain inverts at every
 flip-flop, because the scan cell has only an inverted output, and its order
@@ -226,23 +234,21 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh,
-with nine pin shapes for each supply in the routed base of run r10 (21.6 um
-pitch). They are the same in both databases, because the revision changes no
-power wiring. The current flow puts M8 and M9 at a 10.8 um pitch, which
-doubles the pin shapes; the next routed base will carry them. The supply is 0.70 V nominal
+with 17 pin shapes for each supply in the routed base of run r12 (M8 and M9
+straps of 1.6 um at a 10.8 um pitch). They are the same in both databases,
+because the revision changes no power wiring. The supply is 0.70 V nominal
 and 0.63 V at the slow corner.
 
 The IR-drop limit is shared between the levels, since their drops add. The
 block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
 at the 2.0 to 2.5 mW that the workload gives it, measured from its own M9
-pins. The drop in the chip's grid
-up to those pins must stay within what is left of the chip-level limit after
-these 3%. Note that the routed base does not meet the block's share yet: run
-r10 measured 9.0% on ``VDD`` and 10.6% on ``VSS`` at the macros' supply pins
-(0.6% on average). The current flow's grid solves to 0.98% and 0.89% for
-the macros alone on the floorplan (the specification's IR drop section) and
-has not yet been routed. Until a routed base meets the share, the chip should
-reserve the measured figures.
+pins. The drop in the chip's grid up to those pins must stay within what is
+left of the chip-level limit after these 3%. The routed base of run r12
+uses less than that share: sign-off's static analysis, fed over the M9 pin
+shapes, reads 0.77% on ``VDD`` (5.42 mV, at a forward macro of bank 2) and
+0.70% on ``VSS`` (4.92 mV, at a lookup pipe's clock buffer), at 49.4 mW of
+workload power at TT. The chip may reserve 1% for the block, or 3% if it
+wants the block's margin kept for later revisions.
 
 Idle power is part of the package's budget across the 96 cores. With the
 buffer empty and the clock running, the standard-cell power must stay at or

@@ -815,7 +815,17 @@ on any stage's database with::
      - 10,170.4
      - The 15 macros add 1,532 um² and 3,843 tap cells are not counted.
 
-The placed count is 6.2% above the synthesized standard cells. The placer's
+Run r12, the same netlist through the current flow (one padding site a
+cell, wire figures fitted on r10's extraction, clock drivers upsized for
+slew), placed 72,097 cells, 1,541 or 2.2% above r10's count. By name in the two
+final databases, the placement's repair buffers (``place*``) rose from
+4,547 to 6,120 and the slew and wire buffers (``load_slew*``, ``wire*``)
+from 475 to 783, the repairs' new slew and capacitance margins on the
+fitted wire figures; hold buffers fell from 2,000 to 1,640. The planned count stays
+r10's measurement, since it is the estimate for the design; a final count
+comes from the final database.
+
+The placed count of r10 is 6.2% above the synthesized standard cells. The placer's
 buffering replaces that of synthesis, and the repair, hold and clock-tree
 cells (9,512 in all) make most of the difference.
 
@@ -1007,7 +1017,11 @@ the M9 pins as sources, sign-off's resistances, and each of the 15 macros at
 2.5 mW: 0.98% on ``VDD`` and 0.89% on ``VSS``. The grid of run r10, whose
 macros reached the mesh only through M6 and the core's M5 straps, read 2.54%
 and 2.60% in the same solve and 9.02% and 10.59% at sign-off with the cells'
-current added.
+current added. Routed in run r12, the current grid read 0.77% on ``VDD``
+(5.42 mV, at a forward macro of bank 2) and 0.70% on ``VSS`` (4.92 mV) at
+sign-off, cells and macros together at 49.4 mW of workload power at TT:
+below the 1.2% estimated above for the macro path alone, since the solve
+spreads each macro's current over all its straps.
 
 Verification
 ------------

@@ -1,6 +1,10 @@
 eco_top: drain link on the south edge, as an ECO on the routed base
 ===================================================================
 
+The revision was first made on run r10 (below, from Steps to What failed
+or was not run) and then on run r12 by ``make signoff``'s steps (last
+section, Run r12).
+
 The revision for the L1 data cache's revised floorplan is made by
 ``make eco-top`` (``flow/eco_top.tcl``) on the routed database of run r10,
 as the flow variant ``eco_top``. It moves the 130 drain-link pins from the
@@ -128,3 +132,57 @@ What failed or was not run
   was not run. The revision changes no logic, clock gate or clock wire, so
   the base's 12.3% is expected to hold.
 * ``make views`` was not run on either database.
+
+Run r12
+-------
+
+``make eco-top`` ran on r12's routed database at its four threads, beside
+the eight-thread sign-off of the base, in 31 minutes (the final report and
+GDS included); ``signoff run signoff/stb_eco.toml -j 8 --record`` followed
+in 36 minutes. Its verdict is SIGNOFF OPEN, with 28 checks passed, among
+them frozen, equiv, rtl, gatesim, crossings, power, ir, drc, lvs and
+routing, and one item open, the base's clock slew at TT.
+
+The script moved the 130 drain pins and 115 port cells and routed 242 nets
+in three groups; two groups left markers on 11 and 2 nets, which the
+second-chance group (13 nets, 127 um2) routed clean in 23 s:
+
+=====  ======  ==========  ===========  ======  =============================
+Group  Nets    Area (um2)  Preparation  Router  Nets left with markers
+=====  ======  ==========  ===========  ======  =============================
+1      93      1,910       97 s         353 s   11
+2      38      1,913       94 s         263 s   0
+3      111     953         80 s         131 s   2
+4      13      127         51 s         23 s    0
+=====  ======  ==========  ===========  ======  =============================
+
+================================  ==================  ==================
+Figure                            Base (r12)          eco_top (r12)
+================================  ==================  ==================
+Clock tree (``frozen``)           n/a                 identical
+Logic, ports, outline (frozen)    n/a                 0 changes
+Cells added, removed, resized     n/a                 0, 0, 0
+Cells moved                       n/a                 115
+Disturbed share (added + moved)   n/a                 0.160% (limit 2%)
+Nets routed again                 n/a                 248 (sign-off's count)
+Setup at SS, worst                +8.5 ps             +8.5 ps
+Output setup at SS, worst         +311.6 ps (1)       +301.0 ps (2)
+Setup at TT, worst                +286.3 ps           +236.5 ps (3)
+Hold, worst (FF)                  +2.2 ps             +2.2 ps
+Clock slew at TT                  98.7 ps, 27 pins    98.7 ps, 27 pins
+Port skew at SS                   22.1 ps             22.2 ps
+Power, workload at TT             49.37 mW            49.40 mW
+IR drop VDD                       0.77%               0.77%
+Routing, drc, lvs                 pass                pass
+Idle power, standard cells        3.381 mW (12.1%)    3.381 mW (12.0%)
+================================  ==================  ==================
+
+(1) ``scan_out[2]``. (2) ``dr_valid`` against its 590 ps budget. (3)
+``lpa0_valid`` to the check pipe's stage-0 clock gate, against its 640 ps
+budget.
+
+The revised budgets bind on the ports named: the worst output is now
+``dr_valid`` and the worst path at TT starts at ``lpa0_valid``, and both
+keep more than 230 ps. The one open item is the base's, on clock nets that
+the revision does not touch.
+

@@ -1,5 +1,5 @@
-r12: milder layer adjustments on r11's placement; detailed route lost to memory
-===============================================================================
+r12: milder layer adjustments on r11's placement, routed and signed off
+=======================================================================
 
 Run r12 took the placement and clock tree of run r11 (the flow of commit
 ``fa0c41e`` up to the tree) through global route with the layer adjustments
@@ -59,14 +59,114 @@ same 47 GB machine. A second start of the same route, from the same global
 route at the same twelve threads, repeated the first pass exactly (21,457
 markers, 45 min 30 s beside a four-thread ECO run); it was stopped by hand
 halfway through the second pass (15,853 markers there) to give the cores to
-that ECO run. Nothing of r12 was routed, extracted or signed off. A detailed
-route of this block must run alone on the machine.
+that ECO run. A detailed route of this block must run alone on the machine.
+
+Detailed route, third start
+---------------------------
+
+The route was started a third time from the same global route at twelve
+threads, with nothing else of weight on the machine (a three-thread ECO
+trial shared it for the first 40 minutes). The first pass repeated the
+21,457 markers once more, and the route ended with none:
+
+=========  ==========  ============  =============
+Pass       Markers     Time          Peak memory
+=========  ==========  ============  =============
+1          21,457      44 min 25 s   25.8 GB
+2          2,830       66 min 35 s   29.4 GB
+3          1,992       40 min 20 s   29.4 GB
+4          48          20 min 39 s
+5 to 6     12, 12      13 min 39 s
+7          0           3 min 22 s
+=========  ==========  ============  =============
+
+The stage took 3 h 11 min 43 s (ORFS log ``5_2_route``: 11,503 s, peak
+29.4 GB) against r10's 3 h 20 min at fourteen threads: 764,302 um of wire
+and 891,911 vias. The second pass took longest although it began with a
+tenth of the first pass's markers, so the marker count of the first pass
+did not set the time: the 20% fewer markers bought about 5%. The routing
+time target (about 90 minutes) is missed in this run too.
+
+Sign-off
+--------
+
+``make finish`` then wrote the GDS (fill, final report and merge, 10 min),
+and ``signoff run signoff/stb.toml -j 8 --record`` ran on it in 32 minutes
+(``runs/signoff.csv``). Its verdict was SIGNOFF FAIL, but every failure
+except one was a pending row of r10 with nothing left under it:
+
+==================================  ==========================  ==========================
+Check                               r10                         r12
+==================================  ==========================  ==========================
+Setup at SS, func                   -61.6 ps, 58 endpoints      +8.5 ps
+Hold, worst corner (FF)             +3.7 ps                     +2.2 ps
+Data slew, SS / TT / FF             246 / 46 / 63 pins over     0 (worst 281 ps of 320)
+Capacitance at FF                   1 pin over                  0 (worst 17.4 fF of 23.0)
+Clock slew at TT                    77.2 ps, 37 pins            98.7 ps, 27 pins
+Port skew at SS                     27.4 ps of 58.8             22.1 ps of 58.8
+IR drop VDD / VSS                   9.02% / 10.59%              0.77% / 0.70%
+DRC rule M6.W.2                     79 markers                  0
+Routing, lvs, equiv, gatesim        pass                        pass
+Power, workload at TT               n/a                         49.37 mW
+==================================  ==========================  ==========================
+
+The own scripts (``make check-own`` on sign-off's parasitics) all passed:
+SLVT share 3.3% (2,349 of 72,097 cells), clock skew 52.6, 45.4 and 44.2 ps
+at SS, TT and FF (r10: 86.2 ps at SS), insertion 303.2 ps at SS, idle
+power 12.1% of full load (3.38 of 27.95 mW), nine chains shifting, 416
+cycles with every control output known after reset, and utilization 48.5%
+at a die aspect of 1.400.
+
+With those seven rows removed (and the own clock-skew row, whose script now
+passes), a second full run on the same layout (``--out`` of its own, 37
+minutes beside the drain link revision's run) gave SIGNOFF OPEN: 27 checks
+passed and clock slew open, with the same figures.
+
+The wire figures fitted on r10's extraction closed setup, slew and
+capacitance: global route read +30.0 ps, the flow's own final report +8.5
+ps, and sign-off +8.5 ps. The macro straps and their stacks to M8 took the
+worst drop from 9-11% to under 0.8%, and the five-row stacks left no
+marker of M6.W.2.
+
+The one miss is clock slew at TT. All 27 pins sit on eight leaf nets of
+gated branches (the own query ``get_property slew_max`` on sign-off's TT
+parasitics, run on the routed database):
+
+================================================  ============  ======  ==============
+Leaf net                                          Driver        Sinks   Sinks' span um
+================================================  ============  ======  ==============
+clknet_3_3__leaf_u_lookup_pipe.drain_clk          BUFx8 (SL)    7       56 x 3
+clknet_4_13_0_u_lookup_pipe.gen_pipe[1].stage1    BUFx24 (SL)   14      67 x 8
+clknet_2_2__leaf_...gen_entry[31].address_clk     BUFx8 (SL)    6       66 x 9
+clknet_3_5__leaf_u_check_pipe.gen_pipe[1].stage0  BUFx24 (SL)   9       61 x 34
+clknet_3_3__leaf_u_check_pipe.gen_pipe[1].stage0  BUFx24 (SL)   18      107 x 28
+clknet_2_2__leaf_...gen_entry[38].address_clk     BUFx8 (SL)    6       63 x 4
+clknet_3_0_0_u_drain.read_clock                   BUFx24 (SL)   7       94 x 19
+clknet_2_3__leaf_...gen_entry[48].address_clk     BUFx8 (SL)    5       69 x 7
+================================================  ============  ======  ==============
+
+The sinks of one entry's address clock are spread along the array where
+their match logic pulls them, and the tree builder gives such a small gated
+branch long leaves. Four of the drivers are already the largest buffer, so
+upsizing, which is all that ``flow/clock_slew.tcl`` does, cannot reach 60
+ps; its placement estimate also read these nets under its 70 ps threshold
+at SS. The leaves need splitting by span: a cluster diameter for the tree
+builder, or a split of leaves over a span in ``flow/clock_slew.tcl``, or
+the same as an ECO on the routed database.
+
+The RSZ-0032 line of the repair logs understates the hold buffers that
+remain in the database (781 reported at the tree, 1,458 ``hold*`` cells in
+``4_1_cts.odb``; 1,640 after global route). OpenROAD's
+``RepairHold::repairEndHold`` sets the counter to zero whenever it backs
+out a buffer that cost setup, so the line counts only the buffers after the
+last such back-out. The database count is the right one; this also explains
+r10's 273 against 1,779.
 
 Next
 ----
 
-The second and third passes took most of r10's routing time. The markers
-that outlast the first pass sit where the end-of-line rules of M2 meet the
-pin access of neighbouring cells. Two padding sites, or padding only in the
-densest units (entry array and match trees), are the next candidates, to be
-judged on the first pass's marker count.
+The second and third passes took most of the routing time in r10 and r12
+alike, and the first pass's marker count proved a poor guide to it. The
+next attempt at the routing time has to cut the work of those passes
+(wire length and the M2 to M4 demand of the dense units), not only the
+first pass's markers, and is to be judged on the second pass's time.
