@@ -154,6 +154,16 @@ at SS. The leaves need splitting by span: a cluster diameter for the tree
 builder, or a split of leaves over a span in ``flow/clock_slew.tcl``, or
 the same as an ECO on the routed database.
 
+A cluster diameter does not reach them. The tree step was run again on
+r12's placement with ``CTS_CLUSTER_DIAMETER = 20`` (six threads, a trial
+outside the pinned flow): the tree had 1,079 leaf nets against 1,237, but
+the same 42 whose sinks span more than 60 um (dx + dy), led by the same
+nets (the check pipe's stage-0 leaf at 107.5 x 28.1 um, the drain read
+clock at 94.3 x 18.6 um). Counted on r12's tree, 88 leaf nets span more
+than 40 um. The small gated branches keep their long leaves whatever the
+clustering of the main tree, so the split by span after the tree is the
+fix to make.
+
 The RSZ-0032 line of the repair logs understates the hold buffers that
 remain in the database (781 reported at the tree, 1,458 ``hold*`` cells in
 ``4_1_cts.odb``; 1,640 after global route). OpenROAD's

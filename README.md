@@ -57,13 +57,14 @@ The drain link revision (`make eco-top`, signed off with `signoff/stb_eco.toml`)
 | Load address inputs | 640 ps budget | met: worst `lpa0_valid`, +236.5 ps at TT | `signoff run` (slack) |
 | Setup at SS, hold | met | +8.5 ps; hold +2.2 ps at FF | `signoff run` (slack) |
 | Routing, DRC, IR, lvs | clean | clean; IR 0.77% | `signoff run` |
+| Own scripts | pass | all pass: SLVT 3.3%, clock skew and insertion within limits at SS, TT and FF, 9 chains shift, 416 cycles known after reset, 48.5% at 1.400 | `make check-own VARIANT=eco_top` |
 | Idle power against the base | ratio within 15% | met: idle 3.381 mW against the base's 3.381 mW (ratio 1.00); 12.0% of full load | `scripts/idle_power.tcl` |
 
 ## What is open
 
-- **Clock slew at TT** (both revisions): 98.7 ps against 60 ps on 27 clock pins. They sit on eight leaf nets of gated branches (an entry's address clock, a check pipe's stage 0, a lookup pipe's stage 1, the lookup drain and the drain read clocks) whose sinks lie 56 to 107 um apart, where the match logic pulls them. Four of the drivers are already BUFx24, so the upsizing in `flow/clock_slew.tcl` cannot reach the limit, and its placement estimate read the BUFx8 leaves at 34 to 47 ps at SS where extraction gives 77 to 107 ps. The leaves need splitting by the span of their sinks, at the tree (a cluster diameter) or as an ECO on the routed database; neither is done yet.
+- **Clock slew at TT** (both revisions): 98.7 ps against 60 ps on 27 clock pins. They sit on eight leaf nets of gated branches (an entry's address clock, a check pipe's stage 0, a lookup pipe's stage 1, the lookup drain and the drain read clocks) whose sinks lie 56 to 107 um apart, where the match logic pulls them. Four of the drivers are already BUFx24, so the upsizing in `flow/clock_slew.tcl` cannot reach the limit, and its placement estimate read the BUFx8 leaves at 34 to 47 ps at SS where extraction gives 77 to 107 ps. The leaves need splitting by the span of their sinks after the tree, or as an ECO on the routed database; neither is done yet. A cluster diameter of 20 um for the tree builder, tried on r12's placement, left the same 42 leaf nets spanning more than 60 um.
 - **Detailed routing time** (target about 90 minutes): missed in r10 (3 h 20 min at 14 threads), r11 (stronger layer adjustments overflowed global route, stopped) and r12 (one padding site a cell and milder adjustments: 20% fewer first-pass markers, 3 h 12 min at 12 threads). In r12 the second pass took the longest (66 min) though it began with a tenth of the first pass's markers, so the next attempt must cut the work of the early passes, not only the first pass's markers (`runs/r12_global_route.rst`).
-- **Timing ECO stage** (`make eco`): it routes only the changed nets, in sessions cut down to their area, and keeps signal wiring on M2 to M7 since this session. On r10 its four groups took 20 to 30 minutes each and left a few nets marked for the second-chance groups; it has not been run to its end, so it is not yet a way to fix violations in minutes. `ECO_MOVES=vt` repairs setup by threshold-voltage swaps alone, which needs no routing (tried on r10: -61.6 ps to -5.9 ps by 36 swaps); it has not been run through to a GDS.
+- **Timing ECO stage** (`make eco`): it routes only the changed nets, in sessions cut down to their area, and, since commit `9628302`, keeps signal wiring on M2 to M7. On r10 its four groups took 20 to 30 minutes each and left a few nets marked for the second-chance groups; it has not been run to its end, so it is not yet a way to fix violations in minutes. `ECO_MOVES=vt` repairs setup by threshold-voltage swaps alone, which needs no routing (tried on r10: -61.6 ps to -5.9 ps by 36 swaps); it has not been run through to a GDS.
 - **Clean-checkout rebuild**: r12 was built stage by stage (its synthesis copied from r10, identical; placement and tree in run r11's folder at the committed thread counts), not by one `make signoff` from a clean checkout, so that `make signoff` repeats it exactly is expected from the pinned thread counts but has not been shown.
 - **Hold margin**: hold passes at every corner, but by only +2.2 ps at FF (`lpa1_mask[4]` into the check pipe; r10 +3.7 ps). Flat timing of a chip has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the chip's flat hold check should look at this input first; the block keeps no such margin yet.
 - **Hand-off views and pin orders**: `make views` built both revisions' views from r12 (GDS, LEF abstract, netlist, SDC by mode, and SPEF and Liberty at SS, TT and FF; 10 min 33 s for both), and `make pin-orders` wrote `doc/pin_orders/base` and `doc/pin_orders/eco_top` from r12's databases; neither the views nor the databases are committed.
