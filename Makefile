@@ -60,16 +60,26 @@ route: cts
 finish: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_THREADS) finish
 
-# Timing ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive
-# repair_timing, then only the changed nets are routed again (flow/eco.tcl), and the flow's final
-# report and GDS steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
+# ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive the changes
+# (flow/eco.tcl), then only the changed nets are routed again, and the flow's final report and GDS
+# steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
 # The thread count is fixed, because the detailed router repeats a run exactly only at one count.
 ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
 ECO_SPEF        ?= $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
 ECO_HOLD_MARGIN  = 5
-# all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only
-ECO_MOVES       ?= all
+# all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only;
+# clock: split of the buffer-driven clock leaves whose register or macro clock pins are over
+# ECO_CLOCK_SLEW ps at SS on sign-off's extraction, into parts that span at most ECO_CLOCK_SPAN um.
+# 55 ps at SS is about 51 ps at TT against the 60 ps limit: on r12's extraction the clock pins read
+# 1.07 to 1.08 times slower at SS than at TT, since their slew is mostly the wire's.
+ECO_MOVES       ?= clock
+ECO_CLOCK_SLEW  ?= 55
+ECO_CLOCK_SPAN  ?= 35
 ECO_THREADS      = 4
+# Router passes in each group of the closure ECO: its clock nets cross the entry array, and on r12
+# the seventh pass, the first over stubborn tiles, outgrew the memory limit below with 28 markers
+# left; after five passes the marked nets go to the next groups instead
+ECO_ROUTE_PASSES = 5
 ECO_MEMORY       = 15000000000
 ECO_VARS         = $(BUILD)/objects/asap7/stb/$(VARIANT)/vars.sh
 ECO_OPENROAD     = prlimit --as=$(ECO_MEMORY) -- openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
@@ -102,9 +112,10 @@ eco-stage:
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=$(ECO_MOVES) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
 	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
-	$(eco_route)
+	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
 # Drain link revision on the routed base, as the variant eco_top (flow/eco_top.tcl): the drain

@@ -184,7 +184,9 @@ foreach inst [$block getInsts] {
 puts "eco: $removed cells left out, [llength [$block getInsts]] kept, [expr {[clock seconds] - $start}] s"
 
 # Route
-# Markers that outlast ten passes meet held wiring, which the router cannot move.
+# Markers that outlast ten passes meet held wiring, which the router cannot move. ECO_ROUTE_PASSES
+# can end a session sooner, so that the held nets in the way go to the next group: the router's
+# memory grows with each pass over stubborn tiles.
 # A session read from the DEF has none of the routing layers that global route keeps in the
 # database, and the router would otherwise take M8, M9 and the pad layer as well: on r10 the
 # groups laid up to 64 um of signal wire on M8 and left minimum-cut markers on the pad layer.
@@ -192,17 +194,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set start [clock seconds]
 set report $::env(REPORTS_DIR)/6_0_eco_route_drc_$number.rpt
-detailed_route -droute_end_iter 10 -verbose 1 -output_drc $report
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 10}]
+detailed_route -droute_end_iter $passes -verbose 1 -output_drc $report
 puts "eco: detailed route of [llength $names] nets of $group in [expr {[clock seconds] - $start}] s"
 
 # Note the nets of any marker left, held or not, for a later group
+# Clock nets go too: a clock wire that meets a supply stripe can only be moved by routing it again.
 set marked {}
 set channel [open $report r]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
-          && [[$block findNet $name] getSigType] eq "SIGNAL"} {
+          && [[$block findNet $name] getSigType] in {SIGNAL CLOCK}} {
         lappend marked $name
       }
     }

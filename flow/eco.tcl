@@ -52,8 +52,14 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # limits come first, then setup, then hold, which must not undo setup.
 # With ECO_MOVES = vt, setup is repaired by threshold-voltage swaps alone, which keep every pin in
 # place, so that no wire is routed again and only the GDS is written anew.
+# With ECO_MOVES = clock, slow clock leaves are split (eco/clock_split.tcl) and nothing else changes;
+# their nets, and the parent nets that take the copies, are routed again.
 global_route -start_incremental
-if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
+set clock_nets {}
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
+  source [file join [file dirname [info script]] .. eco clock_split.tcl]
+  set clock_nets [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SPAN)]
+} elseif {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
 } else {
   repair_design -verbose
@@ -63,11 +69,11 @@ if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
 
 # Legalize the new and resized cells, and leave their nets to the routing session
 eco_legalize
-set nets [eco_changed_nets]
+set nets [eco_changed_nets $clock_nets]
 eco_destroy_wires $nets
 global_route -end_incremental
 eco_write_patch $nets
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 estimate_parasitics -global_routing
-report_state "after repair, global-route estimates on the changed nets"
+report_state "after repair, on global-route estimates of every net, not on the extraction"
