@@ -1,13 +1,15 @@
-# Split of slow clock leaves on the routed database
+# Split of long clock leaves, at the tree step and on the routed database
 
 # Sign-off holds the clock pins of registers and macros to 60 ps at the typical corner. In run r12
 # 27 pins on eight leaf nets missed it after extraction (98.7 ps at worst): nets of small gated
 # branches whose sinks lie 56 to 107 um apart, four of them already driven by the largest buffer.
-# Their slew is the wire's, so only a shorter net helps. Each such leaf is cut in parts of at most
-# eco_split_span um by halving its sinks along the longer side, and every part gets a copy of the
-# leaf's buffer on the same parent net, placed at the middle of its sinks. The tree keeps its
-# number of stages, so insertion delay and the other leaves stay as they are; the parent net takes
-# one more buffer input per part.
+# Their slew is the wire's, so only a shorter net helps. Such a leaf is cut in parts by halving its
+# sinks along the longer side until each part spans at most a given length, and every part gets a
+# buffer on the same parent net, placed at the middle of its sinks. The tree keeps its number of
+# stages; the parent net takes one more buffer input per part.
+# The tree step (flow/post_cts.tcl) splits by span (clock_split_wide_leaves), since the placement
+# estimate reads some long leaves as fast; the ECO (flow/eco.tcl, ECO_MOVES=clock) splits by the
+# extracted slew (eco_split_clock_leaves).
 
 # Worst slew at the register and macro clock pins of a net, in ps, at the slowest corner
 # (the flow's time unit is the ps)
@@ -54,18 +56,76 @@ proc eco_cut_sinks {entries span} {
     [eco_cut_sinks [lrange $sorted $half end] $span]]
 }
 
+# Split one buffer-driven clock leaf into parts that span at most span (database units); the leaf's
+# buffer drives the first part from its middle, and a copy of it on the same parent net drives each
+# other part from its middle. Returns the nets whose wiring is new: the leaf, its parts and the parent.
+# With part_master named, the leaf's buffer and its copies take that cell instead.
+proc clock_split_leaf {net span label {part_master ""}} {
+  global clock_split_copies
+  if {![info exists clock_split_copies]} {
+    set clock_split_copies 0
+  }
+  set block [ord::get_db_block]
+  set inst [[$net getFirstOutput] getInst]
+  if {$part_master ne ""} {
+    set smaller [[ord::get_db] findMaster $part_master]
+    if {$smaller eq "NULL"} {
+      error "clock split: no cell $part_master"
+    }
+    $inst swapMaster $smaller
+  }
+  set master [$inst getMaster]
+  set parent [[$inst findITerm A] getNet]
+  set entries [lmap iterm [eco_clock_sinks $net] {concat [eco_iterm_point $iterm] [list $iterm]}]
+  set parts [eco_cut_sinks $entries $span]
+  puts "clock split: leaf [$net getName], [llength $entries] sinks, $label, [$master getName],\
+    in [llength $parts] parts"
+  set routed [list [$net getName] [$parent getName]]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set number 0
+  foreach part $parts {
+    set x [expr {round([tcl::mathop::+ {*}[lmap e $part {lindex $e 0}]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap e $part {lindex $e 1}]] / double([llength $part]))}]
+    if {[incr number] == 1} {
+      $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+      continue
+    }
+    set name "clksplit_[incr clock_split_copies]"
+    set copy [odb::dbInst_create $block $master $name]
+    set part_net [odb::dbNet_create $block "${name}_net"]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $part_net
+    foreach e $part {
+      set iterm [lindex $e 2]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $copy setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $copy setPlacementStatus PLACED
+    lappend routed [$part_net getName]
+  }
+  return $routed
+}
+
+proc clock_split_driver_ok {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [eco_clock_sinks $net]] < 2} {
+    return 0
+  }
+  return 1
+}
+
 # Split every buffer-driven clock leaf whose worst sink slew is over limit_ps; returns the nets
 # whose wiring is to be routed again: each split leaf, its parts and the parent nets
 proc eco_split_clock_leaves {limit_ps span_um} {
+  global clock_split_copies
   set block [ord::get_db_block]
   set span [expr {int($span_um * [$block getDefUnits])}]
   set chosen {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [eco_clock_sinks $net]] < 2} {
+    if {[$net getSigType] ne "CLOCK" || ![clock_split_driver_ok $net]} {
       continue
     }
     set slew [eco_clock_sink_slew $net]
@@ -73,52 +133,54 @@ proc eco_split_clock_leaves {limit_ps span_um} {
       lappend chosen [list $net $slew]
     }
   }
-
   set routed {}
-  set copies 0
+  set before [expr {[info exists clock_split_copies] ? $clock_split_copies : 0}]
   foreach entry $chosen {
     lassign $entry net slew
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    set master [$inst getMaster]
+    set master [[[$net getFirstOutput] getInst] getMaster]
     if {![string match BUF* [$master getName]]} {
       puts "eco: clock leaf [$net getName] at [format %.1f $slew] ps is driven by [$master getName], not a buffer; left"
       continue
     }
-    set input [$inst findITerm A]
-    set parent [$input getNet]
-    set entries [lmap iterm [eco_clock_sinks $net] {concat [eco_iterm_point $iterm] [list $iterm]}]
-    set parts [eco_cut_sinks $entries $span]
-    puts "eco: clock leaf [$net getName], [llength $entries] sinks at [format %.1f $slew] ps,\
-      [$master getName], in [llength $parts] parts"
-    lappend routed [$net getName] [$parent getName]
-    set number 0
-    foreach part $parts {
-      set x [expr {round([tcl::mathop::+ {*}[lmap e $part {lindex $e 0}]] / double([llength $part]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap e $part {lindex $e 1}]] / double([llength $part]))}]
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      if {[incr number] == 1} {
-        # The leaf's own buffer drives the first part from its middle
-        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-        continue
-      }
-      set name "clksplit_[incr copies]"
-      set copy [odb::dbInst_create $block $master $name]
-      set part_net [odb::dbNet_create $block "${name}_net"]
-      $part_net setSigType CLOCK
-      [$copy findITerm A] connect $parent
-      [$copy findITerm Y] connect $part_net
-      foreach e $part {
-        set iterm [lindex $e 2]
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-      $copy setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-      $copy setPlacementStatus PLACED
-      lappend routed [$part_net getName]
-    }
+    lappend routed {*}[clock_split_leaf $net $span "[format %.1f $slew] ps"]
   }
+  set copies [expr {([info exists clock_split_copies] ? $clock_split_copies : 0) - $before}]
   puts "eco: [llength $chosen] clock leaves over [format %.1f $limit_ps] ps, $copies buffer copies added"
   return [lsort -unique $routed]
+}
+
+# Split every buffer-driven clock leaf whose sinks span more than wide_um in x or y into parts that
+# span at most span_um, by the same cut, each part driven by part_master; for the tree step, where
+# the placement estimate of clock slew reads some long leaves as fast and the drivers are sized after
+proc clock_split_wide_leaves {wide_um span_um part_master} {
+  global clock_split_copies
+  set block [ord::get_db_block]
+  set wide [expr {int($wide_um * [$block getDefUnits])}]
+  set span [expr {int($span_um * [$block getDefUnits])}]
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![clock_split_driver_ok $net]} {
+      continue
+    }
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set points [lmap iterm [eco_clock_sinks $net] {eco_iterm_point $iterm}]
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$extent > $wide} {
+      lappend chosen [list $net $extent]
+    }
+  }
+  set before [expr {[info exists clock_split_copies] ? $clock_split_copies : 0}]
+  foreach entry $chosen {
+    lassign $entry net extent
+    clock_split_leaf $net $span "spanning [format %.1f [expr {$extent / double([$block getDefUnits])}]] um" \
+      $part_master
+  }
+  set copies [expr {([info exists clock_split_copies] ? $clock_split_copies : 0) - $before}]
+  puts "clock split: [llength $chosen] leaves spanning over $wide_um um, $copies buffer copies added"
 }

@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # leaves and their scan inputs needed hold buffers.
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# Split the long clock leaves
+# In run r12 the clock pins over 60 ps at TT after extraction all sat on leaves whose sinks span 56
+# to 107 um, where upsizing cannot help. Every leaf that spans more than 50 um in x or y is cut into
+# parts of at most 35 um, each driven by a BUFx8 on the same parent net, so that the tree keeps its
+# number of stages; the upsizing below then sizes the parts (runs/r13_rebuild_and_tree_split.rst).
+source [file join [file dirname [info script]] .. eco clock_split.tcl]
+clock_split_wide_leaves 50 35 BUFx8_ASAP7_75t_SL
+
 # Upsize the drivers of slow clock nets
 source [file join [file dirname [info script]] clock_slew.tcl]
 
