@@ -151,13 +151,17 @@ proc eco_split_clock_leaves {limit_ps span_um} {
 
 # Split every buffer-driven clock leaf whose sinks span more than wide_um in x or y into parts that
 # span at most span_um, by the same cut, each part driven by part_master; for the tree step, where
-# the placement estimate of clock slew reads some long leaves as fast and the drivers are sized after
-proc clock_split_wide_leaves {wide_um span_um part_master} {
+# the placement estimate of clock slew reads some long leaves as fast and the drivers are sized after.
+# With far_um given, a leaf whose buffer stands more than far_um (x + y) from the middle of its sinks'
+# box is taken too: the split moves the buffer to the middle of its first part, so that the long wire
+# lies on the parent net, ahead of a buffer input, instead of ahead of the clock pins.
+proc clock_split_wide_leaves {wide_um span_um part_master {far_um ""}} {
   global clock_split_copies
   set block [ord::get_db_block]
   set wide [expr {int($wide_um * [$block getDefUnits])}]
   set span [expr {int($span_um * [$block getDefUnits])}]
   set chosen {}
+  set far_count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![clock_split_driver_ok $net]} {
       continue
@@ -171,16 +175,22 @@ proc clock_split_wide_leaves {wide_um span_um part_master} {
     set ys [lmap p $points {lindex $p 1}]
     set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set driver_point [eco_iterm_point [$net getFirstOutput]]
+    set distance [expr {abs([lindex $driver_point 0] - ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)
+      + abs([lindex $driver_point 1] - ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
     if {$extent > $wide} {
-      lappend chosen [list $net $extent]
+      lappend chosen [list $net "spanning [format %.1f [expr {$extent / double([$block getDefUnits])}]] um"]
+    } elseif {$far_um ne "" && $distance > $far_um * [$block getDefUnits]} {
+      lappend chosen [list $net "driver [format %.1f [expr {$distance / double([$block getDefUnits])}]] um from its sinks"]
+      incr far_count
     }
   }
   set before [expr {[info exists clock_split_copies] ? $clock_split_copies : 0}]
   foreach entry $chosen {
-    lassign $entry net extent
-    clock_split_leaf $net $span "spanning [format %.1f [expr {$extent / double([$block getDefUnits])}]] um" \
-      $part_master
+    lassign $entry net label
+    clock_split_leaf $net $span $label $part_master
   }
   set copies [expr {([info exists clock_split_copies] ? $clock_split_copies : 0) - $before}]
-  puts "clock split: [llength $chosen] leaves spanning over $wide_um um, $copies buffer copies added"
+  puts "clock split: [expr {[llength $chosen] - $far_count}] leaves spanning over $wide_um um,\
+    $far_count with the driver over [expr {$far_um eq "" ? "(no limit)" : $far_um}] um away, $copies buffer copies added"
 }
