@@ -8,19 +8,19 @@ stb,bench_idle_start_ns,1391.21
 stb,bench_load_lookups_per_cycle,2
 stb,bench_page_port_squash_share,0.0689
 stb,bench_store_writes_per_cycle,2
-stb,cell_area_um2,10350.3
+stb,cell_area_um2,10371.3
 stb,core_area_um2,24719.3
 stb,die_area_um2,25413
 stb,excepted_endpoints,252
 stb,exceptions,14
-stb,hold_slack_ns,0.00219
+stb,hold_slack_ns,0.002049
 stb,max_delays_ns,1.176
 stb,period_ns,1.176
-stb,power_mw,49.3668
-stb,setup_slack_ns,0.008468
+stb,power_mw,49.571
+stb,setup_slack_ns,0.021067
 stb,synth_cells,66422
 stb,timed_endpoints,39098
-stb,wire_length_um,764303
+stb,wire_length_um,764852
 stb_eco,bench_cycles,1782
 stb_eco,bench_drains_per_cycle,1
 stb_eco,bench_full_end_ns,1244.21
