@@ -60,12 +60,13 @@ route: cts
 finish: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_THREADS) finish
 
-# ECO on the routed database, as the variant eco: sign-off's extracted parasitics drive the changes
-# (flow/eco.tcl), then only the changed nets are routed again, and the flow's final report and GDS
-# steps run on the result. Judge it with: signoff run signoff/stb.toml -D variant=eco
+# Closure ECO on the routed database, as the variant eco: it reads sign-off's extraction of the
+# routed base (build/signoff/stb_route, written by make signoff), changes cells (flow/eco.tcl), routes
+# only the changed nets again, and runs the flow's final report and GDS steps on the result.
+# The variant eco is the signed-off block (signoff/stb.toml); the base is judged with -D variant=base.
 # The thread count is fixed, because the detailed router repeats a run exactly only at one count.
 ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
-ECO_SPEF        ?= $(CURDIR)/build/signoff/stb/parasitics/{corner}.spef
+ECO_SPEF        ?= $(CURDIR)/build/signoff/stb_route/parasitics/{corner}.spef
 ECO_HOLD_MARGIN  = 5
 # all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only;
 # clock: split of the buffer-driven clock leaves whose register or macro clock pins are over
@@ -75,6 +76,14 @@ ECO_HOLD_MARGIN  = 5
 ECO_MOVES       ?= clock
 ECO_CLOCK_SLEW  ?= 55
 ECO_CLOCK_SPAN  ?= 35
+# clock also gives repeaters to the far loads of the nets that make clk's sinks later than the
+# earliest by more than ECO_CLOCK_SKEW ps at SS (without derates, as the own skew check reads them),
+# where the wire to them takes over ECO_CLOCK_WIRE ps (eco/clock_skew.tcl). 70 ps leaves 10 ps of
+# the 80 ps limit to the difference between the flow's view of the new wires and their extraction.
+ECO_CLOCK_SKEW  ?= 70
+ECO_CLOCK_WIRE  ?= 30
+# Layers of the clock nets that the clock moves route again (flow/eco.tcl)
+ECO_CLOCK_LAYERS ?= M6-M7
 ECO_THREADS      = 4
 # Router passes in each group of the closure ECO: its clock nets cross the entry array, and on r12
 # the seventh pass, the first over stubborn tiles, outgrew the memory limit below with 28 markers
@@ -113,16 +122,18 @@ eco-stage:
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=$(ECO_MOVES) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) \
+	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_WIRE=$(ECO_CLOCK_WIRE) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
 	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
 	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
-# Drain link revision on the routed base, as the variant eco_top (flow/eco_top.tcl): the drain
-# pins move to the south edge, their port cells follow, and only the touched nets are routed again.
-# Its constraints are the frozen ones with eco/constraints.patch applied to a copy.
-# Judge it with: signoff run signoff/stb_eco.toml
-ECO_TOP_DIR = $(BUILD)/eco_top
+# Drain link revision on the signed-off block (the variant eco), as the variant eco_top
+# (flow/eco_top.tcl): the drain pins move to the south edge, their port cells follow, and only the
+# touched nets are routed again. Its constraints are the frozen ones with eco/constraints.patch
+# applied to a copy. Judge it with: signoff run signoff/stb_eco.toml
+ECO_TOP_DIR    = $(BUILD)/eco_top
+ECO_TOP_SOURCE ?= $(abspath $(BUILD))/results/asap7/stb/eco
 
 eco-constraints: $(ECO_TOP_DIR)/constraints/stb_func.sdc
 
@@ -138,8 +149,8 @@ eco-top:
 eco-top-stage: eco-constraints
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
 	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco_top $(BUILD)/reports/asap7/stb/eco_top
-	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
-	ECO_SOURCE=$(ECO_SOURCE) ECO_SDC=$(abspath $(ECO_TOP_DIR))/constraints/stb_func.sdc \
+	cp $(ECO_TOP_SOURCE)/1_2_yosys.v $(RESULTS)/
+	ECO_SOURCE=$(ECO_TOP_SOURCE) ECO_SDC=$(abspath $(ECO_TOP_DIR))/constraints/stb_func.sdc \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
 	  $(ECO_OPENROAD) flow/eco_top.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco_top/6_0_eco.log'
 	$(eco_route)
@@ -148,14 +159,14 @@ eco-top-stage: eco-constraints
 # Hand-off views of both revisions in $(BUILD)/views/VARIANT: GDS, netlist, sign-off's SPEF at each
 # corner, constraints by mode, a LEF abstract and Liberty at SS, TT and FF, each corner in a session
 # of its own and timed on that corner's extraction. Run after make signoff, which extracts.
-VIEW_VARIANTS = base eco_top
+VIEW_VARIANTS = eco eco_top
 VIEW_CORNERS  = SS TT FF
 
 .PHONY: views pin-orders
 views:
 	@for variant in $(VIEW_VARIANTS); do \
 	  results=$(BUILD)/results/asap7/stb/$$variant; dir=$(BUILD)/views/$$variant; \
-	  if [ $$variant = base ]; then sdc=constraints; spef=$(dir $(SIGNOFF_SPEF)); \
+	  if [ $$variant = eco ]; then sdc=constraints; spef=$(dir $(SIGNOFF_SPEF)); \
 	  else sdc=$(ECO_TOP_DIR)/constraints; spef=$(dir $(SIGNOFF_ECO_SPEF)); fi; \
 	  echo "views: $$variant from $$results and $$spef"; \
 	  mkdir -p $$dir || exit 1; \
@@ -172,10 +183,12 @@ views:
 	done
 
 # Pin orders for the neighbouring blocks, written from the routed databases of both revisions into
-# doc/pin_orders/VARIANT, where they are kept under version control
+# doc/pin_orders/base (the signed-off block, variant eco) and doc/pin_orders/eco_top, where they are
+# kept under version control
 pin-orders:
 	@for variant in $(VIEW_VARIANTS); do \
-	  PIN_ORDER_DB=$(BUILD)/results/asap7/stb/$$variant/6_final.odb PIN_ORDER_DIR=doc/pin_orders/$$variant \
+	  revision=$$variant; [ $$variant = eco ] && revision=base; \
+	  PIN_ORDER_DB=$(BUILD)/results/asap7/stb/$$variant/6_final.odb PIN_ORDER_DIR=doc/pin_orders/$$revision \
 	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || exit 1; \
 	done
 
@@ -266,15 +279,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
 
-# Full sign-off from a clean checkout: the layout to GDS, the signoff command and the own scripts,
-# then the drain link revision on that layout, with its own configuration and scripts
+# Full sign-off from a clean checkout: the layout to GDS; sign-off's extraction of the routed base,
+# which the closure ECO reads; the closure ECO (make eco); the signoff command and the own scripts on
+# its result; then the drain link revision on that layout, with its own configuration and scripts.
 # The own scripts read the parasitics that the signoff command extracted, one file per corner.
 SIGNOFF_SPEF     = build/signoff/stb/parasitics/{corner}.spef
 SIGNOFF_ECO_SPEF = build/signoff/stb_eco/parasitics/{corner}.spef
 signoff: finish
+	signoff run signoff/stb.toml -D variant=base --only parasitics --out build/signoff/stb_route -j 8
+	$(MAKE) --no-print-directory eco
 	signoff run signoff/stb.toml -j 8 --record; status=$$?; \
-	$(MAKE) -k --no-print-directory check-own SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
+	$(MAKE) -k --no-print-directory check-own VARIANT=eco SPEF='$(SIGNOFF_SPEF)'; own=$$?; \
 	$(MAKE) --no-print-directory eco-top && signoff run signoff/stb_eco.toml -j 8 --record; eco=$$?; \
 	$(MAKE) -k --no-print-directory check-own VARIANT=eco_top SPEF='$(SIGNOFF_ECO_SPEF)'; eco_own=$$?; \
-	echo "signoff: base exit $$status, own scripts $$own; drain link revision exit $$eco, own scripts $$eco_own"; \
+	echo "signoff: block exit $$status, own scripts $$own; drain link revision exit $$eco, own scripts $$eco_own"; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]

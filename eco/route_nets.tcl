@@ -204,9 +204,15 @@ set marked {}
 set channel [open $report r]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
-          && [[$block findNet $name] getSigType] in {SIGNAL CLOCK}} {
+    # Taken by pattern, not as a Tcl list, which would drop the backslashes of escaped names such
+    # as u_drain.result_data\[4\], and the database would then not find the net: on r14 the revision's
+    # last marker met such a held net, which never went to a later group.
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the marker report names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
         lappend marked $name
       }
     }

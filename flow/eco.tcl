@@ -44,7 +44,14 @@ remove_fillers
 eco_record_cells
 
 # Layers and capacities as in the flow's global route
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# In clock mode the clock nets that it routes again take ECO_CLOCK_LAYERS: the same repeater on r14
+# gave the drain's read clock a wire of 10.8 ps where global route laid its long run on M6, and
+# 29.0 ps where it took M4 and M5 (trials T1 and T3 of run r15)
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
+  set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
+} else {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -52,13 +59,29 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # limits come first, then setup, then hold, which must not undo setup.
 # With ECO_MOVES = vt, setup is repaired by threshold-voltage swaps alone, which keep every pin in
 # place, so that no wire is routed again and only the GDS is written anew.
-# With ECO_MOVES = clock, slow clock leaves are split (eco/clock_split.tcl) and nothing else changes;
-# their nets, and the parent nets that take the copies, are routed again.
+# With ECO_MOVES = clock, slow clock leaves are split (eco/clock_split.tcl), the far loads of the
+# nets that make sinks late get repeaters (eco/clock_skew.tcl), and nothing else changes; their nets,
+# and the parent nets that take the copies, are routed again. Both are chosen on the extraction
+# before either edits the tree, and the late sinks are found as the own skew check finds them:
+# without derates, which this mode does not put back, since it repairs no data path.
 global_route -start_incremental
 set clock_nets {}
 if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
+  foreach name {ECO_CLOCK_SLEW ECO_CLOCK_SPAN ECO_CLOCK_SKEW ECO_CLOCK_WIRE ECO_CLOCK_LAYERS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "eco: $name is not set"
+    }
+  }
   source [file join [file dirname [info script]] .. eco clock_split.tcl]
+  source [file join [file dirname [info script]] .. eco clock_skew.tcl]
+  unset_timing_derate
+  set late [eco_late_clock_branches $::env(ECO_CLOCK_SKEW) $::env(ECO_CLOCK_WIRE) \
+    [eco_slow_leaf_nets $::env(ECO_CLOCK_SLEW)]]
   set clock_nets [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SPAN)]
+  foreach name $late {
+    lappend clock_nets {*}[eco_repeat_clock_branch $name $::env(ECO_CLOCK_SPAN)]
+  }
+  puts "eco: [llength $late] clock nets with far loads given repeaters"
 } elseif {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
 } else {

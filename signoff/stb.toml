@@ -3,11 +3,11 @@
 include = "signoff/stb.limits.toml"
 design = "design.json"
 
-# The final database by default; an earlier stage's netlist can be judged with -D stage=5_1_grt,
-# and the timing ECO's result (make eco) with -D variant=eco
+# The closure ECO's final database (make eco) by default; the routed base before it is judged with
+# -D variant=base, and an earlier stage's netlist with -D variant=base -D stage=5_1_grt
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/stb/results/asap7/stb/base/1_2_yosys.v"

@@ -4,15 +4,17 @@
 include = ["signoff/stb_eco.limits.toml", "signoff/stb.limits.toml"]
 design = "design.json"
 
-# The revision is made on the routed base by make eco-top, with the constraints of eco/constraints.patch
+# The revision is made by make eco-top on the signed-off block (the closure ECO's database), with the
+# constraints of eco/constraints.patch
 [files]
 synth = "build/stb/results/asap7/stb/base/1_2_yosys.v"
 odb = "build/stb/results/asap7/stb/eco_top/6_final.odb"
 gds = "build/stb/results/asap7/stb/eco_top/6_final.gds"
 
-# The logic, the clock tree, the ports and the outline are the base's; pins and port cells move
+# The logic, the clock tree, the ports and the outline are the signed-off block's; pins and port
+# cells move
 [frozen]
-start = "build/stb/results/asap7/stb/base/6_final.odb"
+start = "build/stb/results/asap7/stb/eco/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "outline"]
 reason = "the drain pins move to the south edge and their port cells follow them"
 
