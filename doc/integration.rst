@@ -54,13 +54,15 @@ the block's registers, so the chip's tree must deliver the ``clk`` pin about
 only through two-flop synchronizers inside the block, so no timing relation
 between them is needed.
 
-In the routed base of run r12 the block's own clock tree reads 52.6 ps of
-skew and 303.2 ps of insertion at SS (mean arrival at the port registers
-267.6 ps), on sign-off's extracted parasitics. Hold inside the block passes
-at every corner but by little: +2.2 ps at FF, on the path from the input
-``lpa1_mask[4]`` to the check pipe. A chip's flat timing can read hold
+In the signed-off block of run r15 the block's own clock tree reads 72.2 ps
+of skew and 323.8 ps of insertion at SS (62.8 and 253.9 ps at TT, 60.0 and
+217.3 ps at FF; mean arrival at the port registers 272.4 ps at SS), on
+sign-off's extracted parasitics. Hold inside the block passes at every
+corner but by little: +2.1 ps at FF, on the path from the input
+``ld1_vaddr[15]`` to the lookup pipe. A chip's flat timing can read hold
 inside a block a few picoseconds worse than the block alone, so the chip's
-hold check should look at the ``lpa0_`` and ``lpa1_`` inputs first.
+hold check should look at the ``ld0_``, ``ld1_``, ``lpa0_`` and ``lpa1_``
+inputs first.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is high. Chains 0 to
 7 shift on ``clk`` and chain 8 on ``ring_clk``. Each chain inverts at every
@@ -216,12 +218,15 @@ Drain output budget             470 ps           590 ps
 Load physical-address input     530 ps           640 ps
 budget (``lpaN_``)
 All other budgets               As above         Unchanged
-Database                        Variant ``base`` Variant ``eco_top``
+Database                        Variant ``eco``  Variant ``eco_top``
 Sign-off configuration          ``stb.toml``     ``stb_eco.toml``
 =============================== ================ =============================
 
-The revision is made as an engineering change on the routed base by
-``make eco-top``, not by a new run of the flow. The clock tree is frozen, so
+The base database is the routed flow's result after its closure ECO
+(``make eco``: one clock leaf buffer moved and two clock buffers added,
+run r15), which is what ``signoff/stb.toml`` signs off. The revision is
+made as an engineering change on that database by ``make eco-top``, not by
+a new run of the flow. The clock tree is frozen, so
 no clock cell is added, removed, resized or moved. The macros stay in place,
 at most 2% of the standard cells are added or moved, and the netlist stays
 equivalent to the frozen RTL. The drain output registers and the
@@ -234,7 +239,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh,
-with 17 pin shapes for each supply in the routed base of run r12 (M8 and M9
+with 17 pin shapes for each supply in the signed-off block of run r15 (M8 and M9
 straps of 1.6 um at a 10.8 um pitch). They are the same in both databases,
 because the revision changes no power wiring. The supply is 0.70 V nominal
 and 0.63 V at the slow corner.
@@ -243,11 +248,11 @@ The IR-drop limit is shared between the levels, since their drops add. The
 block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
 at the 2.0 to 2.5 mW that the workload gives it, measured from its own M9
 pins. The drop in the chip's grid up to those pins must stay within what is
-left of the chip-level limit after these 3%. The routed base of run r12
-uses less than that share: sign-off's static analysis, fed over the M9 pin
-shapes, reads 0.77% on ``VDD`` (5.42 mV, at a forward macro of bank 2) and
-0.70% on ``VSS`` (4.92 mV, at a lookup pipe's clock buffer), at 49.4 mW of
-workload power at TT. The chip may reserve 1% for the block, or 3% if it
+left of the chip-level limit after these 3%. The signed-off block of run
+r15 uses less than that share: sign-off's static analysis, fed over the M9
+pin shapes, reads 0.77% on ``VDD`` (5.42 mV, at a forward macro of bank 2)
+and 0.71% on ``VSS`` (4.96 mV, at a lookup pipe's clock buffer), at
+49.6 mW of workload power at TT. The chip may reserve 1% for the block, or 3% if it
 wants the block's margin kept for later revisions.
 
 Idle power is part of the package's budget across the 96 cores. With the
@@ -259,8 +264,8 @@ Hand-off views
 --------------
 
 Each of the two databases is delivered with these views. ``make views``
-writes them from the routed databases into ``build/stb/views/base`` and
-``build/stb/views/eco_top``:
+writes them from the signed-off databases into ``build/stb/views/eco``
+(the base) and ``build/stb/views/eco_top`` (the revision):
 
 =============================== ==============================================
 File                            Contents

@@ -593,9 +593,21 @@ would add 64 ps of delay and 208 ps of slew, most of the skew target. Clock
 wires are estimated at 25 ohm/um and 0.18 fF/um before routing, which
 brought the placement estimate of run r10's clock nets within about 10% of
 their extraction (runs/r11_estimates.rst). After the tree is built,
-each driver whose register or macro clock pins are estimated over 70 ps at
-the slow corner is upsized, which keeps them under the 60 ps limit at the
-typical corner. The targets are 80 ps of skew and 350 ps of insertion delay. ``ring_clk`` has its own small tree in the south-west.
+every leaf whose sinks span more than 50 um is cut into parts of at most
+35 um, each on a BUFx8 on the leaf's parent net, and each driver whose
+register or macro clock pins are estimated over 70 ps at the slow corner is
+upsized. The targets are 80 ps of skew and 350 ps of insertion delay, and
+60 ps of clock slew at the typical corner. ``ring_clk`` has its own small
+tree in the south-west.
+
+The placement estimate misjudges a few clock nets both ways, so the routed
+block is closed on sign-off's extraction by the closure ECO (``make eco``,
+clock moves): a leaf whose clock pins read over 55 ps at the slow corner
+gets its buffer moved to its sinks or is split again, and a clock net whose
+wire makes sinks later than the earliest by more than 70 ps gives its far
+loads a copy of its buffer (``eco/clock_skew.tcl``). Only the nets it
+changes are routed again. The signed-off block is the ECO's result
+(run r15: two buffers added, one moved).
 
 Sizes and margins
 -----------------

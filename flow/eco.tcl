@@ -46,7 +46,10 @@ eco_record_cells
 # Layers and capacities as in the flow's global route
 # In clock mode the clock nets that it routes again take ECO_CLOCK_LAYERS: the same repeater on r14
 # gave the drain's read clock a wire of 10.8 ps where global route laid its long run on M6, and
-# 29.0 ps where it took M4 and M5 (trials T1 and T3 of run r15)
+# 29.0 ps where it took M4 and M5 (trials T1 and T3 of run r15). Global route applies the range only
+# to clock nets that drive no register clock pin, and in run r15 it still laid the drain read
+# clock's own net on M4 and M5 (29.0 ps again), while the repeaters' nets and the lookup clock's
+# nets took M6 and M7; the cause was not found.
 if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
   set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
 } else {

@@ -186,3 +186,83 @@ The revised budgets bind on the ports named: the worst output is now
 keep more than 230 ps. The one open item is the base's, on clock nets that
 the revision does not touch.
 
+
+Run r14
+-------
+
+On r14's routed base the script moved the same 115 port cells and routed
+242 nets in three groups, then two more groups of the nets with markers and
+the held nets in their way; it stopped after the fifth with one marker
+left ("eco: markers left after the last group"), a short on M2 at
+(173.7, 2.74) um between ``dr_addr[17]`` and the held net
+``u_drain.result_data\[4\]``. The marker report names that net with its
+backslashes; the routing session read the report's source list as a Tcl
+list, which drops them, did not find the net under the shortened name, and
+left it out of the next group, so that ``dr_addr[17]`` alone was routed
+again, twice, against the same held wire. ``eco/route_nets.tcl`` now takes
+the names by pattern, and an unknown name stops the session. The revision
+was not signed off on r14.
+
+Run r15
+-------
+
+``make eco-top`` ran on run r15's closure ECO result (the variant ``eco``,
+which ``make signoff`` now hands to it) at its four threads, from 01:22 to
+01:50 (28 minutes, the final report and GDS included), and
+``signoff run signoff/stb_eco.toml -j 8 --record`` followed in 35 minutes:
+**SIGNOFF PASS**, 28 checks passed, among them frozen, equiv, rtl, gatesim,
+crossings, power, ir, drc, lvs and routing. ``signoff run
+signoff/stb_eco.toml --release`` (its own run folder, beside the first)
+also gave SIGNOFF PASS, 29 checks passed.
+
+The script moved the 130 drain pins and 115 port cells and routed 242 nets
+in three groups; the nets with markers and the held nets in their way,
+named now with their escaped names, went to a fourth group, which routed
+to 0 markers:
+
+=====  ======  ==========  ===========  ======  =============================
+Group  Nets    Tiles       Preparation  Router  Nets left with markers
+=====  ======  ==========  ===========  ======  =============================
+1      88      1,925       68 s         272 s   8
+2      44      1,860       68 s         243 s   6
+3      110     1,185       51 s         171 s   4
+4      18      406         77 s         118 s   0
+=====  ======  ==========  ===========  ======  =============================
+
+================================  ==================  ==================
+Figure                            Block (r15, eco)    eco_top (r15)
+================================  ==================  ==================
+Verdict                           SIGNOFF PASS (27)   SIGNOFF PASS (28)
+Clock tree (``frozen``)           n/a                 identical
+Logic, ports, outline (frozen)    n/a                 0 changes
+Cells added, removed, resized     n/a                 0, 0, 0
+Cells moved                       n/a                 115
+Disturbed share (added + moved)   n/a                 0.159% (limit 2%)
+Nets routed again                 n/a                 251 (sign-off's count)
+Setup at SS, worst                +21.1 ps            +21.1 ps
+Output setup at SS, worst         +310.3 ps (1)       +310.6 ps (1)
+Setup at TT, worst                +302.6 ps           +231.4 ps (2)
+Hold, worst (FF)                  +2.1 ps             +1.5 ps (3)
+Clock slew at TT                  48.1 ps             48.1 ps
+Port skew at SS                   25.8 ps             25.8 ps
+Power, workload at TT             49.55 mW            49.59 mW
+IR drop VDD                       0.77%               0.77%
+Wire length                       764,869 um          768,740 um
+Routing, drc, lvs                 pass                pass
+Idle power, standard cells        3.411 mW (12.1%)    3.411 mW (12.0%)
+================================  ==================  ==================
+
+(1) ``scan_out[5]``, so every ``dr_`` output keeps more than 310 ps against
+its 590 ps budget. (2) ``lpa1_valid`` to the enable of check pipe 1's stage-0 clock gate
+(``u_check_pipe.gen_pipe[1].u_stage0_gate``), against its 640 ps budget. (3) ``ld1_vaddr[15]`` into the lookup pipe, as on the block.
+
+The revised budgets bind on the ports named; the sign-off run's
+``timing/func/SS/effective.sdc`` (in ns) carries::
+
+    set_input_delay 0.640000 -clock [get_clocks {clk}] -max ... [get_ports {lpa0_valid}]
+    set_output_delay 0.590000 -clock [get_clocks {clk}] -max ... [get_ports {dr_valid}]
+    set_input_delay 0.530000 -clock [get_clocks {clk}] -max ... [get_ports {ld0_valid}]
+
+Hold at FF reads 0.6 ps less on the revision than on the block, on the
+same input path, which the revision's moves do not touch; the cause of the
+difference was not analysed. It stays positive.
