@@ -60,15 +60,20 @@ route: cts
 finish: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_THREADS) finish
 
-# Closure ECO on the routed database, as the variant eco: it reads sign-off's extraction of the
-# routed base (build/signoff/stb_route, written by make signoff), changes cells (flow/eco.tcl), routes
-# only the changed nets again, and runs the flow's final report and GDS steps on the result.
+# Closure ECO on the routed database, in two classes, each of which reads sign-off's extraction of
+# its starting database, changes cells (flow/eco.tcl), routes only the changed nets again, and runs
+# the flow's final report and GDS steps on the result. The clock class works on the routed base
+# (extracted into build/signoff/stb_route by make signoff) and writes the variant eco_clock; the hold
+# class works on eco_clock (extracted into build/signoff/stb_clock) and writes the variant eco.
 # The variant eco is the signed-off block (signoff/stb.toml); the base is judged with -D variant=base.
 # The thread count is fixed, because the detailed router repeats a run exactly only at one count.
 ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
 ECO_SPEF        ?= $(CURDIR)/build/signoff/stb_route/parasitics/{corner}.spef
-ECO_HOLD_MARGIN  = 5
+CLOCK_SPEF       = $(CURDIR)/build/signoff/stb_clock/parasitics/{corner}.spef
+# hold: the fast-corner hold slack that the hold class repairs to, in ps (eco/hold.tcl)
+ECO_HOLD_MARGIN  = 10
 # all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only;
+# hold: hold repair alone, by buffers on the data side (eco/hold.tcl);
 # clock: split of the buffer-driven clock leaves whose register or macro clock pins are over
 # ECO_CLOCK_SLEW ps at SS on sign-off's extraction, into parts that span at most ECO_CLOCK_SPAN um.
 # 55 ps at SS is about 51 ps at TT against the 60 ps limit: on r12's extraction the clock pins read
@@ -114,17 +119,20 @@ endef
 
 .PHONY: eco eco-stage eco-top eco-top-stage eco-constraints
 eco:
-	$(MAKE) --no-print-directory VARIANT=eco eco-stage
+	$(MAKE) --no-print-directory VARIANT=eco_clock ECO_MOVES=clock eco-stage
+	signoff run signoff/stb.toml -D variant=eco_clock --only parasitics --out build/signoff/stb_clock -j 8
+	$(MAKE) --no-print-directory VARIANT=eco ECO_MOVES=hold ECO_SOURCE=$(abspath $(BUILD))/results/asap7/stb/eco_clock \
+	  ECO_SPEF='$(CLOCK_SPEF)' eco-stage
 
 eco-stage:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" vars > /dev/null
-	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/eco $(BUILD)/reports/asap7/stb/eco
+	mkdir -p $(RESULTS) $(BUILD)/logs/asap7/stb/$(VARIANT) $(BUILD)/reports/asap7/stb/$(VARIANT)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(RESULTS)/
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF='$(ECO_SPEF)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=$(ECO_MOVES) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) \
 	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_WIRE=$(ECO_CLOCK_WIRE) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
 	  bash -c 'set -o pipefail; . $(ECO_VARS) && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
-	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/eco/6_0_eco.log'
+	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco.log'
 	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
@@ -242,16 +250,39 @@ check-reset:
 check-outline:
 	CHECK_DB=$(FINAL) $(OPENROAD_CHECK) scripts/outline.tcl
 
+# Hold by class at each mode and corner (scripts/hold_classes.tcl), on sign-off's extraction: an
+# analysis for the run records, not a check. Output in build/checks/VARIANT/hold_classes_MODE_CORNER.txt
+HOLD_MODES   ?= func shift
+HOLD_CORNERS ?= FF
+HOLD_SDC_DIR  = $(if $(filter eco_top,$(VARIANT)),$(ECO_TOP_DIR)/constraints,constraints)
+.PHONY: hold-classes
+hold-classes:
+	@test -n "$(SPEF)" || { echo "hold-classes: give SPEF, sign-off's parasitics with {corner}"; exit 1; }
+	mkdir -p build/checks/$(VARIANT)
+	set -e; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
+	  CHECK_DB=$(FINAL) CHECK_SPEF="$(SPEF)" HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC_DIR=$(HOLD_SDC_DIR) \
+	    $(OPENROAD_CHECK) -threads 1 scripts/hold_classes.tcl > build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt 2>&1 || \
+	    { tail -5 build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt; exit 1; }; \
+	  grep -q '^all ' build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt || \
+	    { echo "hold-classes: no table in hold_classes_$${mode}_$$corner.txt"; exit 1; }; \
+	  sed -n '/^hold_classes: /,/^all /p' build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt; \
+	done; done
+
 check-own: check-slvt check-skew check-power check-scan check-reset check-outline
 
-# Layout picture of the README, drawn from a DEF of the database
+# Placement by unit (scripts/layout_picture.py), by default of the signed-off block's database;
+# RUN names the run in the picture's description
+PICTURE_VARIANT ?= eco
+PICTURE_DB      ?= $(BUILD)/results/asap7/stb/$(PICTURE_VARIANT)/6_final.odb
+PICTURE_PNG     ?= doc/images/stb_placed.png
+RUN             ?= unnamed
 picture:
+	test -f $(PICTURE_DB)
 	mkdir -p $(BUILD)/picture
 	printf 'read_db %s\nwrite_def %s\n' $(PICTURE_DB) $(BUILD)/picture/stb.def > $(BUILD)/picture/write_def.tcl
-	openroad -no_init -no_splash -exit $(BUILD)/picture/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/stb.def doc/images/stb_placed.png
-
-PICTURE_DB ?= $(RESULTS)/3_place.odb
+	openroad -no_init -no_splash -exit -threads 1 $(BUILD)/picture/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/stb.def $(PICTURE_PNG) \
+	  "Placement by unit of $(PICTURE_DB), drawn by make picture in run $(RUN)"
 
 # Pictures of the routed layout, drawn from the GDS: the whole block and a detail at its centre
 routed-picture:

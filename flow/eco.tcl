@@ -62,6 +62,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # limits come first, then setup, then hold, which must not undo setup.
 # With ECO_MOVES = vt, setup is repaired by threshold-voltage swaps alone, which keep every pin in
 # place, so that no wire is routed again and only the GDS is written anew.
+# With ECO_MOVES = hold, buffers on the data side lift hold at the fast corner to ECO_HOLD_MARGIN ps
+# (eco/hold.tcl); it runs on the clock class's result and sign-off's extraction of it.
 # With ECO_MOVES = clock, slow clock leaves are split (eco/clock_split.tcl), the far loads of the
 # nets that make sinks late get repeaters (eco/clock_skew.tcl), and nothing else changes; their nets,
 # and the parent nets that take the copies, are routed again. Both are chosen on the extraction
@@ -85,6 +87,9 @@ if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
     lappend clock_nets {*}[eco_repeat_clock_branch $name $::env(ECO_CLOCK_SPAN)]
   }
   puts "eco: [llength $late] clock nets with far loads given repeaters"
+} elseif {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "hold"} {
+  source [file join [file dirname [info script]] .. eco hold.tcl]
+  eco_repair_hold $::env(ECO_HOLD_MARGIN)
 } elseif {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "vt"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
 } else {

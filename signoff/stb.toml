@@ -86,3 +86,11 @@ reason = "scan flops replace plain ones after the floorplan and are stitched aft
 what = "constant_output"
 names = ["dr_addr[0]", "dr_addr[1]", "dr_addr[2]"]
 reason = "the drain link carries doubleword addresses, so the interface fixes bits 2 to 0 at zero"
+
+# Hold margin for the chip's flat timing, the project's own target from release 1.1 on (not a
+# limit of the specification): flat timing of a chip in this kit has read hold inside a block 4 to
+# 6 ps worse than the block timed alone, so the worst hold slack of every mode and corner, with
+# the specification's 8 ps hold uncertainty inside it, stays at 6 ps or more
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

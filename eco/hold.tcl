@@ -1,0 +1,60 @@
+# Hold class of the closure ECO, on the routed database
+
+# Flat timing of a chip can read hold inside a block 4 to 6 ps worse than the block timed alone, so
+# the block keeps a hold slack of at least 6 ps at every corner (signoff/stb.toml, goal on
+# hold_slack_ns). The class reads sign-off's extraction of the database that the clock class wrote,
+# so that its timing of every unchanged net is sign-off's, and puts buffers on the data side of
+# the endpoints under ECO_HOLD_MARGIN at the fast corner. repair_timing inserts them at the loads
+# of the data nets only, and keeps setup slack at the slow corner at or above 0; the tree's nets
+# and cells stay as they are.
+
+# Endpoints with a hold slack under limit ps at the fast corner; returns a list of
+# {slack endpoint startpoint} by slack, the worst path to each endpoint
+proc eco_hold_endpoints {limit} {
+  set result {}
+  foreach path [find_timing_paths -path_delay min -corner fast -endpoint_path_count 1 \
+                  -group_path_count 100000 -slack_max $limit] {
+    lappend result [list [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  return [lsort -real -index 0 $result]
+}
+
+# Count the endpoints under +6, from +6 to +10 and from +10 to +12 ps, by the class of their start:
+# an input port, or a register or macro
+proc eco_report_hold_classes {label} {
+  set paths [eco_hold_endpoints 12]
+  array set count {}
+  foreach class {input register} {
+    foreach band {under6 to10 to12} {
+      set count($class,$band) 0
+    }
+  }
+  foreach entry $paths {
+    lassign $entry slack endpoint startpoint
+    set class [expr {[llength [get_ports -quiet $startpoint]] ? "input" : "register"}]
+    if {$slack < 6} {
+      set band under6
+    } elseif {$slack < 10} {
+      set band to10
+    } else {
+      set band to12
+    }
+    incr count($class,$band)
+  }
+  puts "eco: hold at the fast corner $label, endpoints under +6 / +6 to +10 / +10 to +12 ps:"
+  foreach class {input register} {
+    puts [format "eco:   from %-8s %4d %4d %4d" $class $count($class,under6) $count($class,to10) \
+      $count($class,to12)]
+  }
+  foreach entry [lrange $paths 0 19] {
+    puts [format "eco:   %+6.1f ps  %s  from %s" {*}$entry]
+  }
+}
+
+# Repair hold to margin ps at the fast corner
+proc eco_repair_hold {margin} {
+  eco_report_hold_classes "before the hold class"
+  repair_timing -hold -hold_margin $margin -verbose
+  eco_report_hold_classes "after the hold class, on the extraction and the estimates of the new nets"
+}

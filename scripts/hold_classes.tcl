@@ -1,0 +1,122 @@
+# Hold by class: an analysis of one mode at one corner, not a check
+#
+# Lists the worst hold path to every endpoint under +12 ps and counts them in bands (under +6,
+# +6 to +10, +10 to +12 ps) by the class of the path: from an input port, by port group, or from a
+# register or macro, by the kind of the endpoint. It reads the corner's Liberty, the database,
+# the mode's constraint files and the corner's extraction, with the derates and uncertainties of
+# the constraints. Run: make hold-classes VARIANT=... SPEF=... (MODE, CORNER, SDC_DIR).
+# Each mode and corner takes a session of its own.
+
+foreach name {CHECK_DB CHECK_SPEF HOLD_MODE HOLD_CORNER HOLD_SDC_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "hold_classes: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(HOLD_CORNER)
+set mode $::env(HOLD_MODE)
+set sdc_dir $::env(HOLD_SDC_DIR)
+suppress_message STA 1212
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set families [list AO %s_${corner}_nldm_211120.lib.gz INVBUF %s_${corner}_nldm_220122.lib.gz \
+  OA %s_${corner}_nldm_211120.lib.gz SEQ %s_${corner}_nldm_220123.lib SIMPLE %s_${corner}_nldm_211120.lib.gz]
+foreach flavour {LVT RVT SLVT} {
+  foreach {family pattern} $families {
+    set file $library_dir/asap7sc7p5t_${family}_[format $pattern $flavour]
+    if {![file exists $file]} {
+      puts "hold_classes: no Liberty $file"
+      exit 1
+    }
+    read_liberty $file
+  }
+}
+read_liberty $library_dir/fakeregfile_32x46.lib
+
+if {![file exists $::env(CHECK_DB)]} {
+  puts "hold_classes: no database $::env(CHECK_DB)"
+  exit 1
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+switch $mode {
+  func {set sdc_files [list $sdc_dir/stb_func.sdc [file dirname [info script]]/../constraints/stb_func_case.sdc]}
+  shift {set sdc_files [list $sdc_dir/stb_shift.sdc]}
+  default {
+    puts "hold_classes: unknown mode $mode"
+    exit 1
+  }
+}
+foreach file $sdc_files {
+  if {![file exists $file]} {
+    puts "hold_classes: no constraints $file"
+    exit 1
+  }
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+set spef [string map [list "{corner}" $corner] $::env(CHECK_SPEF)]
+if {![file exists $spef]} {
+  puts "hold_classes: no parasitics $spef"
+  exit 1
+}
+read_spef $spef
+
+proc port_group {name} {
+  regsub {\[.*$} $name {} name
+  if {[regexp {^(ld[01]|lpa[01]|sa[01]|spa[01]|sd[01]|rob|dr|ring|scan)_} $name - group]} {
+    return "${group}_*"
+  }
+  return $name
+}
+
+set paths [find_timing_paths -path_delay min -endpoint_path_count 1 -group_path_count 100000 -slack_max 12]
+array set count {}
+set classes {}
+set rows {}
+foreach path $paths {
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set startpoint [get_full_name [get_property $path startpoint]]
+  if {[llength [get_ports -quiet $startpoint]]} {
+    set class "input [port_group $startpoint]"
+  } else {
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $endpoint]]
+    if {[llength $cell] && [get_property $cell ref_name] eq "fakeregfile_32x46"} {
+      set class "register to macro pin"
+    } elseif {[llength [get_ports -quiet $endpoint]]} {
+      set class "register to output port"
+    } else {
+      set class "register to register"
+    }
+  }
+  if {$slack < 6} {
+    set band 0
+  } elseif {$slack < 10} {
+    set band 1
+  } else {
+    set band 2
+  }
+  if {[lsearch -exact $classes $class] < 0} {
+    lappend classes $class
+    set count($class) {0 0 0}
+  }
+  lset count($class) $band [expr {[lindex $count($class) $band] + 1}]
+  lappend rows [list $slack $endpoint $startpoint]
+}
+
+puts "hold_classes: $mode at $corner on [file tail $::env(CHECK_DB)] and [file tail $spef]"
+report_worst_slack -min -digits 1
+puts [format "%-28s %8s %8s %8s" "class" "<+6" "+6..+10" "+10..+12"]
+set totals {0 0 0}
+foreach class [lsort $classes] {
+  puts [format "%-28s %8d %8d %8d" $class {*}$count($class)]
+  foreach band {0 1 2} {
+    lset totals $band [expr {[lindex $totals $band] + [lindex $count($class) $band]}]
+  }
+}
+puts [format "%-28s %8d %8d %8d" "all" {*}$totals]
+puts "hold_classes: endpoints under +12 ps, worst first"
+foreach row [lsort -real -index 0 $rows] {
+  puts [format "%+7.1f  %s  from %s" {*}$row]
+}
