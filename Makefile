@@ -135,6 +135,7 @@ eco-stage:
 	  $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/asap7/stb/$(VARIANT)/6_0_eco.log'
 	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(eco_route)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 
 # Drain link revision on the signed-off block (the variant eco), as the variant eco_top
 # (flow/eco_top.tcl): the drain pins move to the south edge, their port cells follow, and only the
@@ -254,6 +255,8 @@ check-outline:
 # analysis for the run records, not a check. Output in build/checks/VARIANT/hold_classes_MODE_CORNER.txt
 HOLD_MODES   ?= func shift
 HOLD_CORNERS ?= FF
+# HOLD_ENDPOINTS: a file of endpoint pins (one a line) whose hold and setup slack are listed too
+HOLD_ENDPOINTS ?=
 HOLD_SDC_DIR  = $(if $(filter eco_top,$(VARIANT)),$(ECO_TOP_DIR)/constraints,constraints)
 .PHONY: hold-classes
 hold-classes:
@@ -261,6 +264,7 @@ hold-classes:
 	mkdir -p build/checks/$(VARIANT)
 	set -e; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
 	  CHECK_DB=$(FINAL) CHECK_SPEF="$(SPEF)" HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC_DIR=$(HOLD_SDC_DIR) \
+	  HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) \
 	    $(OPENROAD_CHECK) -threads 1 scripts/hold_classes.tcl > build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt 2>&1 || \
 	    { tail -5 build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt; exit 1; }; \
 	  grep -q '^all ' build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt || \

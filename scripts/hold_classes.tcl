@@ -120,3 +120,65 @@ puts "hold_classes: endpoints under +12 ps, worst first"
 foreach row [lsort -real -index 0 $rows] {
   puts [format "%+7.1f  %s  from %s" {*}$row]
 }
+
+# The worst input paths in full, with the clock path to their first register expanded, and the
+# distance from the port's pin to that register, for the record of why their hold is short
+set block [ord::get_db_block]
+set shown 0
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row slack endpoint startpoint
+  if {![llength [get_ports -quiet $startpoint]] || $shown >= 3} {
+    continue
+  }
+  incr shown
+  set bterm [sta::sta_to_db_port [get_ports $startpoint]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]]
+  if {$bterm eq "NULL" || $bterm eq "" || $inst eq "NULL" || $inst eq ""} {
+    puts "hold_classes: no pin or instance for $startpoint to $endpoint"
+    exit 1
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set inst_box [$inst getBBox]
+  set inst_x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
+  set inst_y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
+  set unit [$block getDbUnitsPerMicron]
+  puts [format "hold_classes: input path %s to %s: pin at (%.1f, %.1f) um, register at (%.1f, %.1f) um, %.1f um apart" \
+    $startpoint $endpoint [expr {$pin_x / $unit}] [expr {$pin_y / $unit}] [expr {$inst_x / $unit}] \
+    [expr {$inst_y / $unit}] [expr {(abs($pin_x - $inst_x) + abs($pin_y - $inst_y)) / $unit}]]
+  report_checks -path_delay min -from [get_ports $startpoint] -to [get_pins $endpoint] \
+    -format full_clock_expanded -fields {capacitance slew} -digits 1
+}
+
+# Endpoints that a hold repair lengthened (HOLD_ENDPOINTS, a file with one pin name a line):
+# their worst hold and setup slack at this corner, so that setup at SS is read on every one
+if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
+  if {![file exists $::env(HOLD_ENDPOINTS)]} {
+    puts "hold_classes: no endpoint list $::env(HOLD_ENDPOINTS)"
+    exit 1
+  }
+  set handle [open $::env(HOLD_ENDPOINTS)]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  puts "hold_classes: [llength $names] listed endpoints, hold and setup slack in ps, worst setup first"
+  set listed {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "hold_classes: no pin $name"
+      exit 1
+    }
+    set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    set hold [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$setup eq "" || $hold eq ""} {
+      puts "hold_classes: no timed path to $name"
+      exit 1
+    }
+    lappend listed [list [get_property $setup slack] [get_property $hold slack] $name \
+      [get_full_name [get_property $setup startpoint]]]
+  }
+  foreach row [lsort -real -index 0 $listed] {
+    puts [format "listed: setup %+7.1f  hold %+7.1f  %s  (setup from %s)" {*}$row]
+  }
+}
