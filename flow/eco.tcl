@@ -16,8 +16,21 @@ foreach input [list $::env(ECO_SOURCE)/6_final.odb $::env(ECO_SOURCE)/6_final.sd
   }
 }
 
+# The hold class times the layout as sign-off does: the extraction first, then the project's
+# function-mode constraints, so that the port budgets' reference pins are chosen on the extracted
+# clock arrivals and the on-chip-variation derates apply. The flow's written constraints
+# (6_final.sdc) carry neither: write_sdc leaves the derates out, and their reference pins were
+# chosen on the tree step's estimates. On the clock class's result of run r17 they read hold at
+# the fast corner 9 to 22 ps better than sign-off on its worst endpoints (+24.0 against +2.0 ps on
+# ld1_vaddr[15], +20.2 against +5.9 ps on bank 2's page macro write data), and setup at SS +84.3
+# against +21.1 ps; with the constraints read after the extraction, the same session gives
+# sign-off's figures (+2.0, +5.9 and +21.1 ps). Scan enable stays free, as in the flow, so that
+# shift paths get the same repair.
+set eco_hold [expr {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "hold"}]
 read_db $::env(ECO_SOURCE)/6_final.odb
-read_sdc $::env(ECO_SOURCE)/6_final.sdc
+if {!$eco_hold} {
+  read_sdc $::env(ECO_SOURCE)/6_final.sdc
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
@@ -28,6 +41,11 @@ foreach {flow_corner corner} {slow SS fast FF} {
     error "eco: no parasitics at $spef"
   }
   read_spef -corner $flow_corner $spef
+}
+if {$eco_hold} {
+  set ::clock_tree_built 1
+  read_sdc $::env(STB_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 proc report_state {label} {
