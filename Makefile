@@ -70,8 +70,12 @@ finish: route
 ECO_SOURCE      ?= $(abspath $(BUILD))/results/asap7/stb/base
 ECO_SPEF        ?= $(CURDIR)/build/signoff/stb_route/parasitics/{corner}.spef
 CLOCK_SPEF       = $(CURDIR)/build/signoff/stb_clock/parasitics/{corner}.spef
-# hold: the fast-corner hold slack that the hold class repairs to, in ps (eco/hold.tcl)
-ECO_HOLD_MARGIN  = 10
+# hold: the fast-corner hold slack that the hold class repairs to, in ps (eco/hold.tcl). It is the
+# block's 6 ps target plus the spread between the class's own figure after its repair, with the new
+# nets estimated from placement, and sign-off's extraction of the routed result: in run r17, on the
+# 19 endpoints that a 10 ps margin repaired, sign-off read up to 5.3 ps less than the class; on
+# unchanged nets the two agree within 0.1 ps. 6 + 5.3 = 11.3, rounded up (runs/r17_hold_eco.rst).
+ECO_HOLD_MARGIN ?= 12
 # all: slew, capacitance, setup and hold repair; vt: setup by threshold-voltage swaps only;
 # hold: hold repair alone, by buffers on the data side (eco/hold.tcl);
 # clock: split of the buffer-driven clock leaves whose register or macro clock pins are over
@@ -251,8 +255,9 @@ check-reset:
 check-outline:
 	CHECK_DB=$(FINAL) $(OPENROAD_CHECK) scripts/outline.tcl
 
-# Hold by class at each mode and corner (scripts/hold_classes.tcl), on sign-off's extraction: an
-# analysis for the run records, not a check. Output in build/checks/VARIANT/hold_classes_MODE_CORNER.txt
+# Hold by class at each mode and corner (scripts/hold_classes.tcl), on sign-off's extraction and
+# Liberty set from a sign-off output folder (SIGNOFF_OUT, such as build/signoff/stb): an analysis
+# for the run records, not a check. Output in build/checks/VARIANT/hold_classes_MODE_CORNER.txt
 HOLD_MODES   ?= func shift
 HOLD_CORNERS ?= FF
 # HOLD_ENDPOINTS: a file of endpoint pins (one a line) whose hold and setup slack are listed too
@@ -260,11 +265,11 @@ HOLD_ENDPOINTS ?=
 HOLD_SDC_DIR  = $(if $(filter eco_top,$(VARIANT)),$(ECO_TOP_DIR)/constraints,constraints)
 .PHONY: hold-classes
 hold-classes:
-	@test -n "$(SPEF)" || { echo "hold-classes: give SPEF, sign-off's parasitics with {corner}"; exit 1; }
+	@test -n "$(SIGNOFF_OUT)" || { echo "hold-classes: give SIGNOFF_OUT, a sign-off output folder"; exit 1; }
 	mkdir -p build/checks/$(VARIANT)
 	set -e; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
-	  CHECK_DB=$(FINAL) CHECK_SPEF="$(SPEF)" HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC_DIR=$(HOLD_SDC_DIR) \
-	  HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) \
+	  CHECK_DB=$(FINAL) CHECK_SPEF="$(SIGNOFF_OUT)/parasitics/{corner}.spef" HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	  HOLD_SDC_DIR=$(HOLD_SDC_DIR) HOLD_STA_TCL=$(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tcl HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) \
 	    $(OPENROAD_CHECK) -threads 1 scripts/hold_classes.tcl > build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt 2>&1 || \
 	    { tail -5 build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt; exit 1; }; \
 	  grep -q '^all ' build/checks/$(VARIANT)/hold_classes_$${mode}_$$corner.txt || \

@@ -52,9 +52,18 @@ proc eco_report_hold_classes {label} {
   }
 }
 
-# Repair hold to margin ps at the fast corner
+# Repair hold to margin ps at the fast corner, and list the endpoints that were under it with
+# their slack before and after, the new nets estimated from placement: the run record compares
+# these figures with sign-off's extraction of the result
 proc eco_repair_hold {margin} {
   eco_report_hold_classes "before the hold class"
+  set repaired [eco_hold_endpoints $margin]
   repair_timing -hold -hold_margin $margin -verbose
   eco_report_hold_classes "after the hold class, on the extraction and the estimates of the new nets"
+  puts "eco: [llength $repaired] endpoints under +$margin ps before the hold class, slack before and after:"
+  foreach entry $repaired {
+    lassign $entry before endpoint startpoint
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
+    puts [format "eco:   %+6.1f  %+6.1f ps  %s  from %s" $before [get_property $path slack] $endpoint $startpoint]
+  }
 }

@@ -37,3 +37,22 @@ with a 15 ps margin in both stages; the figure is the flow's, before
 extraction. (2) Router markers after detailed routing; the DRC deck found 79 markers of one rule in the power grid. (3) Global-route estimate with the fitted wire figures. (4) After all 30 rounds of overflow repair. (5) Router markers after detailed routing (21,457 after its first pass); the DRC deck found no marker outside the rules that stock blocks break too. r04 repeated
 r03 on the new outline and decided nothing. Cell counts are after
 synthesis except r02, which is after detailed placement.
+
+Other records: ``eco_mechanics.rst`` (how the closure ECO routes its
+changed nets), ``eco_top.rst`` (the drain link revision, run by run) and
+``routing_time.rst`` (the detailed routing time, run by run).
+
+Releases
+--------
+
+Release 1.0 handed over the two signed-off databases that ``make signoff``
+builds from the files of commit ``4a99c9f``, as run r16 built them from a
+clean checkout of ``d101f59``: the block (flow variant ``eco``,
+``signoff/stb.toml``) and the drain link revision (variant ``eco_top``,
+``signoff/stb_eco.toml``). Both gave SIGNOFF PASS with ``signoff/pending``
+empty and every own script passing, and ``signoff run --release`` passed on
+both configurations (28 checks on ``stb.toml`` and 29 on ``stb_eco.toml``).
+Its hold at FF was +2.1 ps on the block and +1.5 ps on the revision. An
+earlier version of the README named a release 1.0 on run r12 under a tag
+``v1.0`` that this repository does not hold; that hand-off was never signed
+off and was replaced by release 1.0 above.

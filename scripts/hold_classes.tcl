@@ -4,7 +4,7 @@
 # +6 to +10, +10 to +12 ps) by the class of the path: from an input port, by port group, or from a
 # register or macro, by the kind of the endpoint. It reads the corner's Liberty, the database,
 # the mode's constraint files and the corner's extraction, with the derates and uncertainties of
-# the constraints. Run: make hold-classes VARIANT=... SPEF=... (MODE, CORNER, SDC_DIR).
+# the constraints. Run: make hold-classes VARIANT=... SIGNOFF_OUT=... (sign-off's output folder).
 # Each mode and corner takes a session of its own.
 
 foreach name {CHECK_DB CHECK_SPEF HOLD_MODE HOLD_CORNER HOLD_SDC_DIR} {
@@ -18,26 +18,41 @@ set mode $::env(HOLD_MODE)
 set sdc_dir $::env(HOLD_SDC_DIR)
 suppress_message STA 1212
 
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set families [list AO %s_${corner}_nldm_211120.lib.gz INVBUF %s_${corner}_nldm_220122.lib.gz \
-  OA %s_${corner}_nldm_211120.lib.gz SEQ %s_${corner}_nldm_220123.lib SIMPLE %s_${corner}_nldm_211120.lib.gz]
-foreach flavour {LVT RVT SLVT} {
-  foreach {family pattern} $families {
-    set file $library_dir/asap7sc7p5t_${family}_[format $pattern $flavour]
-    if {![file exists $file]} {
-      puts "hold_classes: no Liberty $file"
-      exit 1
-    }
-    read_liberty $file
-  }
+# The Liberty set of sign-off's timing step for this mode and corner (HOLD_STA_TCL, its sta.tcl),
+# which carries sign-off's copies of the register Liberty: the kit's own clock-gate arcs have
+# conditions on scan enable, which hide the gated registers' hold checks in shift mode
+if {![info exists ::env(HOLD_STA_TCL)] || ![file exists $::env(HOLD_STA_TCL)]} {
+  puts "hold_classes: no sign-off timing script (HOLD_STA_TCL)"
+  exit 1
 }
-read_liberty $library_dir/fakeregfile_32x46.lib
+set handle [open $::env(HOLD_STA_TCL)]
+set script [read $handle]
+close $handle
+if {![regexp {set ::so::libs (\[list [^\n]*\])} $script - libraries]} {
+  puts "hold_classes: no Liberty list in $::env(HOLD_STA_TCL)"
+  exit 1
+}
+foreach file [subst $libraries] {
+  if {![file exists $file]} {
+    puts "hold_classes: no Liberty $file"
+    exit 1
+  }
+  read_liberty $file
+}
 
 if {![file exists $::env(CHECK_DB)]} {
   puts "hold_classes: no database $::env(CHECK_DB)"
   exit 1
 }
 read_db $::env(CHECK_DB)
+# The extraction comes before the constraints, as in sign-off: the port budgets count from a
+# reference pin that the constraints choose on the clock arrivals of the session
+set spef [string map [list "{corner}" $corner] $::env(CHECK_SPEF)]
+if {![file exists $spef]} {
+  puts "hold_classes: no parasitics $spef"
+  exit 1
+}
+read_spef $spef
 set ::clock_tree_built 1
 switch $mode {
   func {set sdc_files [list $sdc_dir/stb_func.sdc [file dirname [info script]]/../constraints/stb_func_case.sdc]}
@@ -55,12 +70,6 @@ foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-set spef [string map [list "{corner}" $corner] $::env(CHECK_SPEF)]
-if {![file exists $spef]} {
-  puts "hold_classes: no parasitics $spef"
-  exit 1
-}
-read_spef $spef
 
 proc port_group {name} {
   regsub {\[.*$} $name {} name
@@ -169,14 +178,20 @@ if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
       puts "hold_classes: no pin $name"
       exit 1
     }
+    # A path found is freed by the next search, so its figures are read at once
     set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
-    set hold [lindex [find_timing_paths -path_delay min -to $pin] 0]
-    if {$setup eq "" || $hold eq ""} {
-      puts "hold_classes: no timed path to $name"
+    if {$setup eq ""} {
+      puts "hold_classes: no timed setup path to $name"
       exit 1
     }
-    lappend listed [list [get_property $setup slack] [get_property $hold slack] $name \
-      [get_full_name [get_property $setup startpoint]]]
+    set setup_slack [get_property $setup slack]
+    set setup_start [get_full_name [get_property $setup startpoint]]
+    set hold [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$hold eq ""} {
+      puts "hold_classes: no timed hold path to $name"
+      exit 1
+    }
+    lappend listed [list $setup_slack [get_property $hold slack] $name $setup_start]
   }
   foreach row [lsort -real -index 0 $listed] {
     puts [format "listed: setup %+7.1f  hold %+7.1f  %s  (setup from %s)" {*}$row]

@@ -1,0 +1,34 @@
+Detailed routing time
+=====================
+
+The statement of work gives about 90 minutes as the detailed routing time
+of the full-size block. It is a figure of the flow on a build machine, not a
+target of the specification, so the README's table of targets leaves it out
+and this record keeps its history. Times are of the ORFS step ``5_2_route``
+(its log ``5_2_route.log`` and the stage table), at the thread count that
+the ``Makefile`` fixed for the run.
+
+=====  ===============================  ==========  ================  =========================================
+Run    Machine                          Threads     Detailed route    Note
+=====  ===============================  ==========  ================  =========================================
+r10    earlier build machine            14          3 h 20 min        first routed layout
+r11    earlier build machine            n.a.        n.a.              stronger layer adjustments overflowed
+                                                                      global route; stopped before routing
+r12    earlier build machine            12          3 h 12 min        one padding site a cell and milder
+                                                                      adjustments: 20% fewer first-pass
+                                                                      markers
+r14    earlier build machine            12          3 h 29 min        the same settings as r12, tree split
+r16    current build machine            12          1 h 11 min 44 s   the same router work as r14, pass for
+                                                                      pass (the same markers after every pass)
+=====  ===============================  ==========  ================  =========================================
+
+r16 meets the 90 minutes only because its build machine is about three
+times as fast: the router did the same work, pass for pass, that took
+3 h 29 min in r14. The routing work itself has not been cut. The second pass
+is the longest on both machines (67 and 26 min) though it begins with a
+seventh of the first pass's markers, so an attempt to cut the time must
+reduce the work of the early passes, not only the first pass's markers
+(``runs/r12_global_route.rst``).
+
+The route takes up to 29 GB (r16's peak 28.9 GB), so nothing else of weight
+may share a 47 GB machine with it.
