@@ -54,19 +54,37 @@ the block's registers, so the chip's tree must deliver the ``clk`` pin about
 only through two-flop synchronizers inside the block, so no timing relation
 between them is needed.
 
-In the signed-off block of run r15 the block's own clock tree reads 72.2 ps
-of skew and 323.8 ps of insertion at SS (62.8 and 253.9 ps at TT, 60.0 and
-217.3 ps at FF; mean arrival at the port registers 272.4 ps at SS), on
-sign-off's extracted parasitics. Hold inside the block passes at every
-corner but by little: +2.1 ps at FF, on the path from the input
-``ld1_vaddr[15]`` to the lookup pipe. A chip's flat timing can read hold
-inside a block a few picoseconds worse than the block alone, so the chip's
-hold check should look at the ``ld0_``, ``ld1_``, ``lpa0_`` and ``lpa1_``
-inputs first, and then at the write pipes' registers into the write data
-and address pins of bank 2's macros: on r15 the worst register-to-register
-hold of ``clk`` at FF is +5.8 ps, into ``gen_bank[2].u_bank.u_page.u_macro``,
-and 19 endpoints are under +10 ps, 14 of them from inputs
-(``runs/r15_clock_skew_eco.rst``, Hold by class).
+In release 1.1 (run r19, on sign-off's extracted parasitics) the block's
+own clock tree reads 72.1 ps of skew and 323.8 ps of insertion
+at SS (62.8 and 253.9 ps at TT, 60.0 and 217.3 ps at
+FF; mean arrival at the port registers 272.4 ps at SS).
+
+Hold margin for the chip's flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip's flat timing can read hold inside a block 4 to 6 ps worse than the
+block timed alone. Both databases therefore keep at least +6 ps of hold at
+every corner and in both modes, with the 8 ps hold uncertainty inside that
+figure; sign-off holds them to it (goal on ``hold_slack_ns``). In release
+1.1 the worst hold at FF is +11.9 ps on the block and +11.9 ps
+on the revision (TT +21.2, SS +26.0 ps on the block). No endpoint
+is under +10 ps. The endpoints under +12 ps at FF, which the chip's flat
+hold check should read first, are:
+
+* ``gen_bank[0].u_bank.u_page.u_macro/waddr_in[2]``, from the write pipe
+  0 page issue row register: +11.9 ps on the block and on the revision;
+* ``u_lookup_pipe.gen_pipe[1].gen_copy[3].vaddr[4]$_DFF_P_/SI``, from
+  ``scan_in[3]``: +11.9 ps on the block (over +12 ps on the revision).
+
+Release 1.0 had +2.1 ps here (+1.5 ps on the revision), on the load pipes'
+address inputs. The closure ECO's hold class now puts a delay cell
+(``HB4xp67``) on the data side of every path that was under +12 ps at FF:
+34 cells, 17 of them between 17 input pins (``ld0_``, ``ld1_``,
+``lpa0_``, ``lpa1_``, ``sd1_``) and their input buffers, and 17 after
+registers, mostly the write pipes' issue registers into the banks' macro
+write data and address. Those 17 input pins therefore drive a delay cell
+instead of an input buffer; their setup at SS keeps more than +280 ps after
+the 530 ps budget (``runs/r17_hold_eco.rst``).
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is high. Chains 0 to
 7 shift on ``clk`` and chain 8 on ``ring_clk``. Each chain inverts at every
@@ -227,10 +245,10 @@ Sign-off configuration          ``stb.toml``     ``stb_eco.toml``
 =============================== ================ =============================
 
 The base database is the routed flow's result after its closure ECO
-(``make eco``: one clock leaf buffer moved and two clock buffers added,
-runs r15 and r16; r16 built it from a clean checkout with ``make signoff``
-and repeated r15's figures exactly), which is what ``signoff/stb.toml``
-signs off. The revision is
+(``make eco``: a clock class, which moved one clock leaf buffer and added
+two clock buffers, then a hold class, which added 34 delay cells on
+the data side; run r19), which is what ``signoff/stb.toml`` signs off. The
+revision is
 made as an engineering change on that database by ``make eco-top``, not by
 a new run of the flow. The clock tree is frozen, so
 no clock cell is added, removed, resized or moved. The macros stay in place,
@@ -241,11 +259,34 @@ the base, so they serve both pin positions, and only the output buffers and
 tie cells that stood by the old pins move with them. The revision's run
 record gives the clock tree comparison and the count of disturbed cells.
 
+The revision in release 1.1 (run r19, ``make eco-top`` on the block, signed
+off with ``signoff/stb_eco.toml``; history in ``runs/eco_top.rst``):
+
+=============================== ================ =============================
+Item                            Limit            Result
+=============================== ================ =============================
+Verdict                         SIGNOFF PASS     SIGNOFF PASS, 29 checks
+Clock tree                      frozen           identical: no clock cell
+                                                 added, removed, resized or
+                                                 moved
+Logic, ports, outline           frozen           0 changes; equiv, rtl and
+                                                 gatesim pass
+Disturbed cells                 at most 2%       0.159%: 0 added, 0 removed, 0 resized, 115 moved
+Routing of the change           0 markers        242 nets in three groups, then the nets with markers in further groups: 0 markers
+Drain outputs                   590 ps budget    met: every output keeps +310.8 ps or more at SS
+Load address inputs             640 ps budget    met: sign-off setup passes
+Setup at SS; hold               met; +6 ps       +21.2 ps; hold +11.9 ps FF
+Clock slew; port skew           60 ps; 58.8 ps   48.1 ps; 25.8 ps at SS
+Routing, DRC, IR, lvs           clean            clean; IR 0.77%
+Own scripts                     pass             all pass: SLVT 3.3%, skew 72.1 ps SS, insertion 323.8 ps SS, 9 chains shift, 416 cycles known after reset, 48.6% at 1.400
+Idle power against the block    within 15%       3.411 mW against the block's 3.411 mW; 12.0% of full load
+=============================== ================ =============================
+
 Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, part of the block's M8 and M9 mesh,
-with 17 pin shapes for each supply in the signed-off block of run r15 (M8 and M9
+with 17 pin shapes for each supply in release 1.1 (M8 and M9
 straps of 1.6 um at a 10.8 um pitch). They are the same in both databases,
 because the revision changes no power wiring. The supply is 0.70 V nominal
 and 0.63 V at the slow corner.
@@ -254,10 +295,9 @@ The IR-drop limit is shared between the levels, since their drops add. The
 block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
 at the 2.0 to 2.5 mW that the workload gives it, measured from its own M9
 pins. The drop in the chip's grid up to those pins must stay within what is
-left of the chip-level limit after these 3%. The signed-off block of run
-r15 uses less than that share: sign-off's static analysis, fed over the M9
-pin shapes, reads 0.77% on ``VDD`` (5.42 mV, at a forward macro of bank 2)
-and 0.71% on ``VSS`` (4.96 mV, at a lookup pipe's clock buffer), at
+left of the chip-level limit after these 3%. The block of release 1.1
+(run r19) uses less than that share: sign-off's static analysis, fed over
+the M9 pin shapes, reads 0.77% (5.42 mV) on ``VDD`` and 0.71% (4.96 mV) on ``VSS``, at
 49.6 mW of workload power at TT. The chip may reserve 1% for the block, or 3% if it
 wants the block's margin kept for later revisions.
 
@@ -283,8 +323,9 @@ File                            Contents
 ``stb_SS.lib``, ``stb_TT.lib``, Timing model of the block at each corner
 ``stb_FF.lib``
 ``stb.v``                       Final Verilog netlist with the scan chains
-``stb.spef``                    Extracted parasitics. ASAP7 has one set of
-                                RC rules, so this file serves every corner.
+``stb_SS.spef``,                Sign-off's extracted parasitics, one file a
+``stb_TT.spef``,                corner (the kit has one set of RC rules)
+``stb_FF.spef``
 ``stb_func.sdc``,               Constraints of the functional mode, with the
 ``stb_func_case.sdc``           budgets above
 ``stb_shift.sdc``               Constraints of the shift mode

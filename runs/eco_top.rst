@@ -266,3 +266,16 @@ The revised budgets bind on the ports named; the sign-off run's
 Hold at FF reads 0.6 ps less on the revision than on the block, on the
 same input path, which the revision's moves do not touch; the cause of the
 difference was not analysed. It stays positive.
+
+Run r19 (release 1.1)
+---------------------
+
+``make eco-top`` ran on run r19's block, which carries the hold class's 34
+delay cells, none of them in the drain link. It repeated r15 and r16: 130
+drain ports moved, 115 port cells moved, 242 nets routed again in three
+groups and the nets with markers after them, 0 markers. ``signoff run
+signoff/stb_eco.toml``: SIGNOFF PASS, 29 passed, clock tree frozen and
+identical, 0.159% of cells disturbed, setup +21.2 ps at SS, hold +11.9 ps
+at FF (the goal of at least +6 ps), every output +310.8 ps or more at SS.
+Moving the port cells cost no hold, so ``make eco-top`` repairs none
+(``runs/r19_release_signoff.rst``).
