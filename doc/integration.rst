@@ -332,6 +332,20 @@ File                            Contents
 =============================== ==============================================
 
 The Liberty models are written from the functional constraints without a
-driving cell, one corner per session, so that their clock-to-output arcs match
-the flat timing of the block. The pin orders are kept in the repository, as
+driving cell, one corner per session, with sign-off's extraction read before
+the constraints as sign-off reads them. Read the other way round, the output
+nets timed without their extracted wires and the clock-to-output arcs at FF
+came out 6.7 to 9.1 ps short (release 1.1's database; the input checks were
+the same either way), so views written before release 1.1's rebuild should be
+replaced.
+
+OpenSTA's ``write_timing_model`` gives each output one clock-to-output arc:
+the latest arrival at that corner, without the OCV derates. There is no
+earliest arc. At FF the earliest arrival at ``dr_valid`` is 276.5 ps without
+derates and 262.6 ps with the early derate, against 286.2 ps for the latest,
+so a top timed on the models reads hold at the receivers of the block's
+outputs 9.7 to 23.6 ps better than flat timing. Judge hold into and out of the
+block in the chip's flat timing, on ``stb.v`` and the SPEF of each corner; the
+models serve setup and early floorplanning. (Figures from OpenSTA on run r19's
+database with its FF extraction and ``stb_func_model.sdc``.) The pin orders are kept in the repository, as
 described under Pins.

@@ -27,11 +27,16 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $library_dir/fakeregfile_32x46.lib
 read_db $::env(VIEW_DB)
 
-# The constraints carry no driving cell, which the timing model would count into every arc
+# Extraction first, then the constraints, in sign-off's order: the port budgets' reference pins
+# are then chosen on the extracted clock arrivals. Read the other way round, the output nets
+# timed without their extracted wires (dr_valid at FF: 0.05 ps of wire and 6.8 ps of slew
+# against 0.86 and 19.5), and the clock-to-output arcs came out 6.7 to 9.1 ps short (run r19's
+# database); the setup and hold arcs of the inputs were the same either way.
+# The constraints carry no driving cell, which the timing model would count into every arc.
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $out_dir
