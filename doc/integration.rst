@@ -54,7 +54,7 @@ the block's registers, so the chip's tree must deliver the ``clk`` pin about
 only through two-flop synchronizers inside the block, so no timing relation
 between them is needed.
 
-In release 1.1 (run r19, on sign-off's extracted parasitics) the block's
+In release 1.1 (runs r19 and r20, on sign-off's extracted parasitics) the block's
 own clock tree reads 72.1 ps of skew and 323.8 ps of insertion
 at SS (62.8 and 253.9 ps at TT, 60.0 and 217.3 ps at
 FF; mean arrival at the port registers 272.4 ps at SS).
@@ -247,7 +247,7 @@ Sign-off configuration          ``stb.toml``     ``stb_eco.toml``
 The base database is the routed flow's result after its closure ECO
 (``make eco``: a clock class, which moved one clock leaf buffer and added
 two clock buffers, then a hold class, which added 34 delay cells on
-the data side; run r19), which is what ``signoff/stb.toml`` signs off. The
+the data side; runs r19 and r20), which is what ``signoff/stb.toml`` signs off. The
 revision is
 made as an engineering change on that database by ``make eco-top``, not by
 a new run of the flow. The clock tree is frozen, so
@@ -259,7 +259,7 @@ the base, so they serve both pin positions, and only the output buffers and
 tie cells that stood by the old pins move with them. The revision's run
 record gives the clock tree comparison and the count of disturbed cells.
 
-The revision in release 1.1 (run r19, ``make eco-top`` on the block, signed
+The revision in release 1.1 (runs r19 and r20, ``make eco-top`` on the block, signed
 off with ``signoff/stb_eco.toml``; history in ``runs/eco_top.rst``):
 
 =============================== ================ =============================
@@ -296,7 +296,7 @@ block takes 3% of the supply on each rail, 21 mV at 0.70 V, with each macro
 at the 2.0 to 2.5 mW that the workload gives it, measured from its own M9
 pins. The drop in the chip's grid up to those pins must stay within what is
 left of the chip-level limit after these 3%. The block of release 1.1
-(run r19) uses less than that share: sign-off's static analysis, fed over
+(runs r19 and r20) uses less than that share: sign-off's static analysis, fed over
 the M9 pin shapes, reads 0.77% (5.42 mV) on ``VDD`` and 0.71% (4.96 mV) on ``VSS``, at
 49.6 mW of workload power at TT. The chip may reserve 1% for the block, or 3% if it
 wants the block's margin kept for later revisions.
@@ -334,10 +334,10 @@ File                            Contents
 The Liberty models are written from the functional constraints without a
 driving cell, one corner per session, with sign-off's extraction read before
 the constraints as sign-off reads them. Read the other way round, the output
-nets timed without their extracted wires and the clock-to-output arcs at FF
-came out 6.7 to 9.1 ps short (release 1.1's database; the input checks were
-the same either way), so views written before release 1.1's rebuild should be
-replaced.
+nets timed without their extracted wires and the clock-to-output arcs came
+out short, by 13.8 to 17.6 ps at SS, 9.2 to 14.1 ps at TT and 6.7 to 12.7 ps
+at FF (release 1.1's databases, both revisions; the input checks were the
+same either way). Views written before run r20 should be replaced.
 
 OpenSTA's ``write_timing_model`` gives each output one clock-to-output arc:
 the latest arrival at that corner, without the OCV derates. There is no

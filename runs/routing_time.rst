@@ -20,6 +20,10 @@ r12    earlier build machine            12          3 h 12 min        one paddin
 r14    earlier build machine            12          3 h 29 min        the same settings as r12, tree split
 r16    current build machine            12          1 h 11 min 44 s   the same router work as r14, pass for
                                                                       pass (the same markers after every pass)
+r17    current build machine            12          1 h 18 min 15 s   the same router work again (release 1.1's
+                                                                      flow stages)
+r20    current build machine            12          1 h 19 min 12 s   the same router work, from a clean
+                                                                      checkout (29.7 GB peak)
 =====  ===============================  ==========  ================  =========================================
 
 r16 meets the 90 minutes only because its build machine is about three
@@ -30,5 +34,5 @@ seventh of the first pass's markers, so an attempt to cut the time must
 reduce the work of the early passes, not only the first pass's markers
 (``runs/r12_global_route.rst``).
 
-The route takes up to 29 GB (r16's peak 28.9 GB), so nothing else of weight
+The route takes up to 30 GB (peaks 28.9 GB in r16, 29.7 GB in r20), so nothing else of weight
 may share a 47 GB machine with it.

@@ -30,8 +30,9 @@ read_db $::env(VIEW_DB)
 # Extraction first, then the constraints, in sign-off's order: the port budgets' reference pins
 # are then chosen on the extracted clock arrivals. Read the other way round, the output nets
 # timed without their extracted wires (dr_valid at FF: 0.05 ps of wire and 6.8 ps of slew
-# against 0.86 and 19.5), and the clock-to-output arcs came out 6.7 to 9.1 ps short (run r19's
-# database); the setup and hold arcs of the inputs were the same either way.
+# against 0.86 and 19.5), and the clock-to-output arcs came out short by 13.8 to 17.6 ps at SS,
+# 9.2 to 14.1 at TT and 6.7 to 12.7 at FF (release 1.1's databases, both revisions); the setup
+# and hold arcs of the inputs were the same either way.
 # The constraints carry no driving cell, which the timing model would count into every arc.
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
