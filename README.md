@@ -49,9 +49,9 @@ Each row names the run whose sign-off or own script gave the figure: r20, releas
 ## What is open
 
 - **Routing time**: the statement of work's detailed routing time of about 90 minutes is met (1 h 12 min to 1 h 19 min at 12 threads, runs r16 to r20) only because this machine is about three times as fast as the one that took 3 h 29 min for the same router work ([runs/routing_time.rst](runs/routing_time.rst)).
-- **Flow's written constraints**: OpenROAD's `write_sdc` drops the OCV derates and keeps the tree step's reference pins, so the flow's final report and the ECO's clock class time the routed block without derates (hold at FF +14.9 ps where sign-off reads +2.1). The hold class reads the project's constraints on sign-off's extraction and agrees with sign-off.
+- **Flow's written constraints**: OpenROAD's `write_sdc` drops the OCV derates, so the flow's final report and the ECO's clock class time without them (hold at FF +14.9 ps where sign-off read +2.1); the hold class reads the project's constraints on sign-off's extraction and agrees with sign-off.
 - **Hold delay step**: the hold class's one move, an `HB4xp67` delay cell, adds 40 to 60 ps at FF where paths needed 4 to 10 ps; setup keeps at least +170.1 ps at SS on every lengthened path, but a smaller step was not tried.
-- **Clock tree structure**: the clock class repairs what the tree-step split of clock leaves costs; splitting before the tree is built was not tried, and why the drain read clock routes on M4 and M5 was not found.
+- **Clock tree structure**: splitting clock leaves before the tree is built was not tried, and why the drain read clock routes on M4 and M5 was not found.
 - **ECO classes**: `ECO_MOVES=all` has not been run to its end, nor `ECO_MOVES=vt` to a GDS.
 - **Timing models**: OpenSTA's `write_timing_model` gives each output only its latest clock-to-output arc, without derates; hold at the block's outputs is judged in the chip's flat timing ([doc/integration.rst](doc/integration.rst), Hand-off views).
 
@@ -61,9 +61,9 @@ The test command, run by CI on every landing, is:
 
     make ci
 
-It runs `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan, scan and early sign-off checks (`make ci-flow`) and the four-state reset simulation, in about 7 minutes.
+It runs `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan, scan and early sign-off checks (`make ci-flow`) and the four-state reset simulation, in 7 to 10 minutes.
 
-`make signoff` is the full sign-off: the layout to the GDS (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, into `build/stb`), sign-off's extraction of the routed base, the closure ECO on it (`make eco`: a clock class, then a hold class on the extraction of the clock class's result), and then side by side the block's sign-off (`signoff run signoff/stb.toml --record`, own scripts by `make check-own`) and the drain link revision (`make eco-top`, `signoff/stb_eco.toml`). Its last line gives the exit status of the four parts. From an empty folder it took 2 h 53 min in run r20, detailed routing 1 h 19 min of it at up to 30 GB, so nothing else of weight may share a 47 GB machine with it. Thread counts are fixed in the `Makefile`, since the router's result depends on them. Then `make views` writes both databases' hand-off views into `build/stb/views/`, `make pin-orders` the neighbours' pin orders into `doc/pin_orders/`, `make picture` and `make routed-picture` the pictures, and `make hold-classes SIGNOFF_OUT=...` sorts hold by class (an analysis, not a check).
+`make signoff` is the full sign-off: the layout to the GDS (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, into `build/stb`), sign-off's extraction, the closure ECO (`make eco`: a clock class, then a hold class on the clock class's extraction), then side by side the block's sign-off with its own scripts (`make check-own`) and the drain link revision (`make eco-top`). Its last line gives the exit status of the four parts. It took 2 h 53 min from an empty folder in run r20, detailed routing 1 h 19 min of it at up to 30 GB: nothing else of weight may share a 47 GB machine with it. Thread counts are fixed in the `Makefile`, since the router's result depends on them. After it, `make views` writes the hand-off views into `build/stb/views/`, `make pin-orders` the neighbours' pin orders into `doc/pin_orders/`, and `make picture`, `make routed-picture` and `make hold-classes SIGNOFF_OUT=...` (an analysis, not a check) the rest.
 
 The design is in [doc/specification.rst](doc/specification.rst), the ports in [doc/interface.rst](doc/interface.rst), every run in [runs/runs.rst](runs/runs.rst).
 
