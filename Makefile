@@ -343,3 +343,6 @@ signoff: finish
 	status=1; own=1; [ -f $(BLOCK_EXIT) ] && . ./$(BLOCK_EXIT); \
 	echo "signoff: block exit $$status, own scripts $$own; drain link revision exit $$eco, own scripts $$eco_own"; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]
+
+# 900 MHz speed grade: make signoff-900 (flow/speed_900.mk)
+include flow/speed_900.mk

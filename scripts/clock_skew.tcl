@@ -32,7 +32,12 @@ proc measure_corner {corner} {
   # Read the design and the function-mode constraints
   read_db $database
   set ::clock_tree_built 1
-  read_sdc $project/constraints/stb_func.sdc
+  # The speed grade gives its own copy of the function-mode constraints (CHECK_SDC_DIR)
+  set sdc_dir $project/constraints
+  if {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne ""} {
+    set sdc_dir [file normalize $::env(CHECK_SDC_DIR)]
+  }
+  read_sdc $sdc_dir/stb_func.sdc
   read_sdc $project/constraints/stb_func_case.sdc
   set_propagated_clock [all_clocks]
 
@@ -63,7 +68,11 @@ proc measure_corner {corner} {
   # Find the sinks of clk
   set clock [get_clocks clk]
   set period [get_property $clock period]
-  set scale [expr {$period / 1176.0}]
+  set nominal_ps 1176.0
+  if {[info exists ::env(CHECK_PERIOD_NS)] && $::env(CHECK_PERIOD_NS) ne ""} {
+    set nominal_ps [expr {$::env(CHECK_PERIOD_NS) * 1000.0}]
+  }
+  set scale [expr {$period / $nominal_ps}]
   set sinks [get_pins -of_objects [get_cells -hier *] -filter "is_register_clock"]
   set macro_pins {}
   foreach macro [get_cells -hier -filter "ref_name == fakeregfile_32x46"] {

@@ -79,6 +79,19 @@ if {[info exists ::env(CHECK_BUILD)]} {
 if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set"
 }
+
+# Take the speed grade's clock period and constraints where given
+set period_ns 1.176
+if {[info exists ::env(CHECK_PERIOD_NS)] && $::env(CHECK_PERIOD_NS) ne ""} {
+  set period_ns $::env(CHECK_PERIOD_NS)
+}
+set sdc_dir constraints
+if {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne ""} {
+  set sdc_dir [file normalize $::env(CHECK_SDC_DIR)]
+}
+if {![file exists $sdc_dir/stb_func.sdc]} {
+  fail "no constraints at $sdc_dir/stb_func.sdc"
+}
 foreach tool {verilator timeout} {
   if {[auto_execok $tool] eq ""} {
     fail "$tool is not installed"
@@ -147,7 +160,7 @@ run_step "Compiling the bench with the netlist (several minutes)" $work/compile_
 # Record the inputs of the workload run
 # A failing bench stops with a non-zero status, so its own lines give the reason.
 puts "Running the workload"
-if {[catch {exec timeout $step_seconds $work/record/Vpower_record_tb +test=workload +period_ns=1.176 \
+if {[catch {exec timeout $step_seconds $work/record/Vpower_record_tb +test=workload +period_ns=$period_ns \
     +record_file=$work/stimulus.txt > $work/workload.log 2>@1}] && [string match "*CHILDSTATUS * 124" $::errorCode]} {
   fail "the workload timed out after $step_seconds s"
 }
@@ -200,7 +213,7 @@ foreach flavour {LVT RVT SLVT} {
 }
 read_liberty $library_dir/fakeregfile_32x46.lib
 set ::clock_tree_built 1
-read_sdc constraints/stb_func.sdc
+read_sdc $sdc_dir/stb_func.sdc
 read_sdc constraints/stb_func_case.sdc
 set_propagated_clock [all_clocks]
 
