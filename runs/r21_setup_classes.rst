@@ -1,5 +1,5 @@
-Run r21: setup by path class of release 1.1 at 1.111 ns
-=======================================================
+Run r21: release 1.1 at 1.111 ns, and the speed grade to global route
+======================================================================
 
 Release 1.1's signed-off block (variant ``eco`` of run r20) was timed at
 the 900 MHz period of 1.111 ns with ``scripts/setup_classes.tcl``, at SS in
@@ -73,6 +73,95 @@ decode has the same macro arc and passes with +24.9 ps. The check pipe
 fails by 0.5 ps on 20 levels from its forward-tag register. Every input
 group passes by 107.5 ps or more (``dr_*``, then ``ld1_*`` at +131.2 and
 ``ld0_*`` at +135.7 ps), and the output ports by 246.1 ps.
+
+Flow timing against sign-off
+----------------------------
+
+``scripts/flow_timing.tcl`` loads a database as a flow stage does (the
+flow's Liberty of both corners in one session, the stage's written
+constraints, then the flow's ``LAYER_PARASITICS_FILE``), reads sign-off's
+extraction of each corner, and reports the worst setup and hold slack over
+every path group. It was run in the environment of the flow variant
+(``vars.sh``) on release 1.1's signed-off database with sign-off's SPEF of
+run r20, each time with one set of written constraints and one parasitics
+file. Slack is in ps.
+
+==================================================  =========  =========  =========  =========
+Constraints read, parasitics file                   SS setup   SS hold    FF setup   FF hold
+==================================================  =========  =========  =========  =========
+Hold class's ``6_final.sdc``, ``parasitics.tcl``    +21.2      +26.5      +375.6     +11.9
+Hold class's ``6_final.sdc``, ``timing_900.tcl``    +21.2      +26.5      +375.6     +11.9
+Clock class's ``6_final.sdc``, ``parasitics.tcl``   +84.3      +37.5      +400.0     +14.9
+Sign-off, run r20 (one corner a session)            +21.2      +26.0      +375.1     +11.9
+==================================================  =========  =========  =========  =========
+
+The flow's timing equals sign-off's on the same extraction, to 0.1 ps on
+setup at SS and hold at FF, as long as the derates are in. The finding of
+run r17, that ``write_sdc`` leaves out ``set_timing_derate`` and so every
+stage after synthesis timed without it, does not hold. Every written
+constraint file of release 1.1's flow stages, from ``1_synth.sdc`` through
+the routed base's ``6_final.sdc`` and the hold class's, carries the derates
+(eight lines, the macro's repeated for each corner's library). Only the
+clock class's ``6_final.sdc`` has none, because that class removes the
+derates with ``unset_timing_derate`` to choose its clock moves and then
+writes its constraints. The +84.3 ps that run r17 read was on that file,
+so the flow's final report of the clock class and any later load of its
+constraints timed without on-chip variation. The stages before the ECO and
+the hold class, which reads the project's constraints, were not affected.
+The comment in ``flow/eco.tcl`` that says otherwise is left as it is, since
+that file is one of release 1.1's build files.
+
+The written constraints were compared with ``constraints/stb_func.sdc``
+command by command, on every stage of run r20: 2 clocks, 4 uncertainties,
+658 driving cells (one an input), 400 loads, 1,306 input and 800 output
+delays (every port but the clocks, resets and scan enable, each with its
+reference pin), 3 maximum delays, 3 false paths, and the derates. Nothing
+else is lost. The reference pins are fixed in the written file, where
+sign-off chooses them again on the extraction; on this database the two
+choices give the same worst slack. Scan enable is left free in the flow,
+by design, and held low by ``stb_func_case.sdc`` at sign-off, which is
+where the 0.5 ps of SS hold and FF setup between the two comes from.
+
+For the speed grade, ``flow/config_900.mk`` sets ``LAYER_PARASITICS_FILE``
+to ``flow/timing_900.tcl``, which sources ``flow/parasitics.tcl`` and then
+applies the ``set_timing_derate`` lines of the speed grade's own
+constraints. Every ORFS stage sources it right after reading a stage's
+constraints, and so does the closure ECO, so the clock class's result is
+timed with its derates again in its final report. It prints
+``timing: 4 derates from stb_func.sdc`` at each load (11 loads to global
+route in trial a1 below).
+
+Global route at 1.111 ns (trial a1)
+-----------------------------------
+
+Trial a1 ran ``make grt-900 VARIANT=a1`` on ``30f24c2``'s build files with
+everything as in release 1.1 except the period and the derate file, at 8
+threads. The timing repair after the tree, whose first iteration read
+-157.8 ps on the tree's estimates, reached +17.9 ps with 415 resized and
+10 inserted cells (resizes and threshold-voltage swaps), on the classes
+above: its worst endpoints were the write pipe's clock gates, the queue
+control's drain flag, the lookup's stage-1 and stage-2 registers and the
+drain's ECC flag. Placement had no SLVT cell; the SLVT cells after the
+tree are its SLVT clock buffers and the repair's swaps.
+The repair at global route then met its 30 ps margin.
+
+============================  ==============  ==============
+Figure                        Release 1.1     Trial a1
+                              (run r20)       (1.111 ns)
+============================  ==============  ==============
+WNS at placement, ideal       +24.6           -23.5
+WNS after global route        +31.1           +30.4
+Overflow after global route   0               0
+Cells at global route         72,288          73,613
+SLVT cells at global route    2,399 (3.3%)    2,832 (3.8%)
+============================  ==============  ==============
+
+The figures at placement and global route are on the flow's estimates, so
+they are not sign-off's. In release 1.1, sign-off's extraction of the
+routed layout read 9.9 ps less than global route (+21.2 against +31.1 ps).
+The trial met the bar for detailed routing (setup within 5% of the period,
+no overflow) without any change to placement, the tree or the RTL, so the
+speed grade went to run r22 on the same build files.
 
 Not done
 --------

@@ -1,12 +1,13 @@
 Detailed routing time
 =====================
 
-The statement of work gives about 90 minutes as the detailed routing time
-of the full-size block. It is a figure of the flow on a build machine, not a
-target of the specification, so the README's table of targets leaves it out
-and this record keeps its history. Times are of the ORFS step ``5_2_route``
-(its log ``5_2_route.log`` and the stage table), at the thread count that
-the ``Makefile`` fixed for the run.
+About 90 minutes of detailed routing for the full-size block is the
+project's own turnaround aim. Neither the statement of work nor the
+specification sets a routing time, so the README's table of targets leaves
+it out, and the run records that call it the routing-time target mean this
+aim. This record keeps its history. Times are of the ORFS step
+``5_2_route`` (its log ``5_2_route.log`` and the stage table), at the
+thread count that the ``Makefile`` fixed for the run.
 
 =====  ===============================  ==========  ================  =========================================
 Run    Machine                          Threads     Detailed route    Note
@@ -26,7 +27,7 @@ r20    current build machine            12          1 h 19 min 12 s   the same r
                                                                       checkout (29.7 GB peak)
 =====  ===============================  ==========  ================  =========================================
 
-r16 meets the 90 minutes only because its build machine is about three
+r16 meets the 90-minute aim only because its build machine is about three
 times as fast: the router did the same work, pass for pass, that took
 3 h 29 min in r14. The routing work itself has not been cut. The second pass
 is the longest on both machines (67 and 26 min) though it begins with a
