@@ -59,11 +59,57 @@ proc eco_repair_hold {margin} {
   eco_report_hold_classes "before the hold class"
   set repaired [eco_hold_endpoints $margin]
   repair_timing -hold -hold_margin $margin -verbose
+  if {[info exists ::env(ECO_HOLD_STEPS)] && $::env(ECO_HOLD_STEPS) ne ""} {
+    eco_repair_hold_steps $margin $::env(ECO_HOLD_STEPS)
+  }
   eco_report_hold_classes "after the hold class, on the extraction and the estimates of the new nets"
   puts "eco: [llength $repaired] endpoints under +$margin ps before the hold class, slack before and after:"
   foreach entry $repaired {
     lassign $entry before endpoint startpoint
     set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
     puts [format "eco:   %+6.1f  %+6.1f ps  %s  from %s" $before [get_property $path slack] $endpoint $startpoint]
+  }
+}
+
+# Smaller hold steps where setup is short. repair_timing inserts one buffer cell, the one with the
+# most hold delay per area (HB4xp67_ASAP7_75t_R, 40 to 60 ps), and only where the endpoint's setup
+# slack at the slow corner exceeds that cell's delay: an endpoint whose setup is shorter keeps its
+# hold miss. With ECO_HOLD_STEPS, a list of smaller buffer cells from the largest down, each
+# endpoint still under margin ps after the first repair is repaired again with each cell in turn,
+# every other buffer cell set dont_use for that pass, so that a short path gets a step that its
+# setup slack can take. Release 1.1 leaves ECO_HOLD_STEPS unset, and its hold class is as before.
+proc eco_repair_hold_steps {margin cells} {
+  set buffers [get_lib_cells -quiet {*/BUF* */HB*}]
+  if {[llength $buffers] == 0} {
+    error "eco: no buffer cells found for the hold steps"
+  }
+  foreach cell $cells {
+    if {[llength [get_lib_cells -quiet */$cell]] == 0} {
+      error "eco: hold step $cell is not a library cell"
+    }
+  }
+  foreach cell $cells {
+    set left [eco_hold_endpoints $margin]
+    if {[llength $left] == 0} {
+      puts "eco: hold step $cell not needed, no endpoint under +$margin ps"
+      break
+    }
+    puts "eco: [llength $left] endpoints under +$margin ps, repaired with the hold step $cell:"
+    foreach entry $left {
+      lassign $entry slack endpoint startpoint
+      set object [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
+      set setup [lindex [find_timing_paths -path_delay max -corner slow -to $object] 0]
+      set setup_slack [expr {$setup eq "" ? "none" : [format %+.1f [get_property $setup slack]]}]
+      puts [format "eco:   hold %+6.1f ps, setup at the slow corner %s ps  %s" $slack $setup_slack $endpoint]
+    }
+    set before [llength [get_cells -quiet -filter "ref_name == $cell" *]]
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells */$cell]
+    repair_timing -hold -hold_margin $margin -verbose
+    # The ECO session sets no dont_use (flow/eco.tcl reads the database without the flow's list),
+    # so every buffer cell is usable again after the pass
+    unset_dont_use $buffers
+    set after [llength [get_cells -quiet -filter "ref_name == $cell" *]]
+    puts "eco: hold step $cell: [expr {$after - $before}] cells added"
   }
 }
