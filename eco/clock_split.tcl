@@ -91,8 +91,18 @@ proc clock_split_leaf {net span label {part_master ""}} {
       $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
       continue
     }
-    set name "clksplit_[incr clock_split_copies]"
+    # Copies are named clksplit_N. The tree step names its copies from 1 on, and a later session
+    # (the closure ECO) counts from 1 again, so a name that the database already holds is skipped;
+    # where none is taken, the names are those of a single count, as before.
+    set index [incr clock_split_copies]
+    while {[$block findInst "clksplit_$index"] ne "NULL" || [$block findNet "clksplit_${index}_net"] ne "NULL"} {
+      incr index
+    }
+    set name "clksplit_$index"
     set copy [odb::dbInst_create $block $master $name]
+    if {$copy eq "NULL"} {
+      error "clock split: could not create $name"
+    }
     set part_net [odb::dbNet_create $block "${name}_net"]
     $part_net setSigType CLOCK
     [$copy findITerm A] connect $parent
