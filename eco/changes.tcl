@@ -160,3 +160,35 @@ proc eco_write_group {group members} {
   close $channel
   puts "eco: group $group holds [llength $members] nets"
 }
+
+# Signal nets of two or more pins that have no wire
+proc eco_unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Nets that lost their wire in the repair without a changed cell on them: those unrouted now that
+# were routed before (before: eco_unrouted_nets at the start). repair_timing takes back a buffer
+# that costs setup by restoring the connections from its journal, but not the wire of the
+# driver's net, so that net is left unrouted with every cell on it as before. Run r22's hold class
+# left one so, which sign-off's extraction, routing and layout checks found open.
+proc eco_lost_wires {before} {
+  set lost {}
+  foreach name [eco_unrouted_nets] {
+    if {[lsearch -exact -sorted $before $name] < 0} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost]} {
+    puts "eco: [llength $lost] nets lost their wires without a changed cell, routed again: $lost"
+  }
+  return $lost
+}

@@ -62,6 +62,9 @@ proc eco_repair_hold {margin} {
   if {[info exists ::env(ECO_HOLD_STEPS)] && $::env(ECO_HOLD_STEPS) ne ""} {
     eco_repair_hold_steps $margin $::env(ECO_HOLD_STEPS)
   }
+  if {[info exists ::env(ECO_HOLD_AT_LOADS)] && $::env(ECO_HOLD_AT_LOADS) eq "1"} {
+    eco_place_hold_cells_at_loads
+  }
   eco_report_hold_classes "after the hold class, on the extraction and the estimates of the new nets"
   puts "eco: [llength $repaired] endpoints under +$margin ps before the hold class, slack before and after:"
   foreach entry $repaired {
@@ -112,4 +115,47 @@ proc eco_repair_hold_steps {margin cells} {
     set after [llength [get_cells -quiet -filter "ref_name == $cell" *]]
     puts "eco: hold step $cell: [expr {$after - $before}] cells added"
   }
+}
+
+# Hold cells at their loads. repair_timing places a hold cell halfway between the driver and the
+# first load, so the weak cell drives half the net's wire: in run r22 an HB4xp67 at x = 52 um drove
+# two registers at x = 101 um, with 330 ps of slew at SS against the 320 ps limit, where its
+# estimate had shown none. With ECO_HOLD_AT_LOADS = 1 every cell that the class added is moved to
+# the middle of its loads, so that the original driver, which drove the whole net before, drives
+# the long wire and the hold cell a short one; the ECO's legalization then places it on a site.
+proc eco_place_hold_cells_at_loads {} {
+  global eco_before
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists eco_before([$inst getName])]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "eco: $moved hold cells moved to the middle of their loads"
 }

@@ -57,9 +57,10 @@ proc report_state {label} {
 }
 report_state "before repair"
 
-# Record every cell before the repair
+# Record every cell, and the nets without a wire, before the repair
 remove_fillers
 eco_record_cells
+set eco_unrouted_before [eco_unrouted_nets]
 
 # Layers and capacities as in the flow's global route
 # In clock mode the clock nets that it routes again take ECO_CLOCK_LAYERS: the same repeater on r14
@@ -118,7 +119,7 @@ if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
 
 # Legalize the new and resized cells, and leave their nets to the routing session
 eco_legalize
-set nets [eco_changed_nets $clock_nets]
+set nets [lsort -unique [concat [eco_changed_nets $clock_nets] [eco_lost_wires $eco_unrouted_before]]]
 eco_destroy_wires $nets
 global_route -end_incremental
 eco_write_patch $nets

@@ -54,13 +54,14 @@ early-900: speed-constraints
 
 # Closure ECO, as in release 1.1: a clock class on the routed base, then a hold class on its result.
 # The hold class repairs with HB4xp67 first, as in release 1.1, then endpoints whose setup at SS is
-# too short for that step get the smaller steps of SPEED_HOLD_STEPS (eco/hold.tcl)
+# too short for that step get the smaller steps of SPEED_HOLD_STEPS, and every hold cell goes to the
+# middle of its loads (eco/hold.tcl)
 SPEED_HOLD_STEPS = HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 eco-900: speed-constraints
 	$(SPEED_MAKE) VARIANT=eco_clock ECO_MOVES=clock ECO_SPEF='$(CURDIR)/$(SPEED_ROUTE_OUT)/parasitics/{corner}.spef' eco-stage
 	signoff run $(SPEED_CONFIG) -D variant=eco_clock --only parasitics --out $(SPEED_CLOCK_OUT) -j 8
 	$(SPEED_MAKE) VARIANT=eco ECO_MOVES=hold ECO_SOURCE=$(abspath $(SPEED_RESULTS))/eco_clock \
-	  ECO_SPEF='$(CURDIR)/$(SPEED_CLOCK_OUT)/parasitics/{corner}.spef' ECO_HOLD_STEPS='$(SPEED_HOLD_STEPS)' eco-stage
+	  ECO_SPEF='$(CURDIR)/$(SPEED_CLOCK_OUT)/parasitics/{corner}.spef' ECO_HOLD_STEPS='$(SPEED_HOLD_STEPS)' ECO_HOLD_AT_LOADS=1 eco-stage
 
 # Own scripts on the speed grade's signed-off block
 check-own-900: speed-constraints
