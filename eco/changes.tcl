@@ -176,14 +176,14 @@ proc eco_unrouted_nets {} {
 }
 
 # Nets that lost their wire in the repair without a changed cell on them: those unrouted now that
-# were routed before (before: eco_unrouted_nets at the start). repair_timing takes back a buffer
-# that costs setup by restoring the connections from its journal, but not the wire of the
-# driver's net, so that net is left unrouted with every cell on it as before. Run r22's hold class
-# left one so, which sign-off's extraction, routing and layout checks found open.
-proc eco_lost_wires {before} {
+# were routed before (before: eco_unrouted_nets at the start) and are not among the changed cells'
+# nets (changed). repair_timing takes back a buffer that costs setup by restoring the connections
+# from its journal, but not the wire of the driver's net, so that net is left unrouted with every
+# cell on it as before. Run r22's hold class left such nets, and sign-off found one open (_002406_).
+proc eco_lost_wires {before changed} {
   set lost {}
   foreach name [eco_unrouted_nets] {
-    if {[lsearch -exact -sorted $before $name] < 0} {
+    if {[lsearch -exact -sorted $before $name] < 0 && [lsearch -exact $changed $name] < 0} {
       lappend lost $name
     }
   }

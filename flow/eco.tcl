@@ -119,7 +119,8 @@ if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) eq "clock"} {
 
 # Legalize the new and resized cells, and leave their nets to the routing session
 eco_legalize
-set nets [lsort -unique [concat [eco_changed_nets $clock_nets] [eco_lost_wires $eco_unrouted_before]]]
+set nets [eco_changed_nets $clock_nets]
+set nets [lsort -unique [concat $nets [eco_lost_wires $eco_unrouted_before $nets]]]
 eco_destroy_wires $nets
 global_route -end_incremental
 eco_write_patch $nets
