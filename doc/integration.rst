@@ -349,3 +349,37 @@ block in the chip's flat timing, on ``stb.v`` and the SPEF of each corner; the
 models serve setup and early floorplanning. (Figures from OpenSTA on run r19's
 database with its FF extraction and ``stb_func_model.sdc``.) The pin orders are kept in the repository, as
 described under Pins.
+
+900 MHz speed grade (not released)
+----------------------------------
+
+A faster bin of the chip can take the block at 900 MHz in the same
+outline, with the same pin positions and macro positions, once release 1.2
+is signed off; until then release 1.1 is the only hand-off. What differs
+for the chip, from run r22 (``runs/r22_speed_grade.rst``):
+
+=============================== ==============================================
+Item                            At 900 MHz
+=============================== ==============================================
+``clk`` period                  1.111 ns; uncertainty, ring clock, scan mode
+                                and reset as at 850 MHz
+Port budgets                    the same figures in ps as at 850 MHz, so the
+                                block's own share of every ``clk`` path is
+                                65 ps shorter; the chip keeps its side
+Outline, pins, macros           unchanged: on r22's database ``make
+                                pin-orders-900`` gives ``doc/pin_orders/base``
+                                unchanged; macros placed by the same
+                                ``flow/macros.tcl``
+Setup at SS; hold at FF         +12.8 ps; +11.4 ps (hold goal +6 ps met), on
+                                r22's routed base with the current closure ECO
+Block's clock tree              112.7 ps of skew and 382.8 ps of insertion at
+                                SS, over the 80 and 350 ps limits: the mean
+                                arrival at the port registers, from which the
+                                budgets count, moves with the tree, so take
+                                it from the signed-off release
+Idle power                      19.5% of full load, over the 15% limit
+Drain link revision             not made at 900 MHz
+=============================== ==============================================
+
+The views (``make views-900``: Liberty at 1.111 ns) will come with the
+signed-off release; none are delivered for the speed grade now.

@@ -161,7 +161,9 @@ they are not sign-off's. In release 1.1, sign-off's extraction of the
 routed layout read 9.9 ps less than global route (+21.2 against +31.1 ps).
 The trial met the bar for detailed routing (setup within 5% of the period,
 no overflow) without any change to placement, the tree or the RTL, so the
-speed grade went to run r22 on the same build files.
+speed grade went to run r22 with the same flow stages, which repeated
+trial a1's figures; r22's other changes act only in the closure ECO
+(``runs/r22_speed_grade.rst``).
 
 Not done
 --------

@@ -25,6 +25,11 @@ r17    current build machine            12          1 h 18 min 15 s   the same r
                                                                       flow stages)
 r20    current build machine            12          1 h 19 min 12 s   the same router work, from a clean
                                                                       checkout (29.7 GB peak)
+r22    current build machine            12          1 h 14 min 48 s   the 900 MHz speed grade, another
+                                                                      placement (21,514 first-pass markers,
+                                                                      30.1 GB peak)
+r24    current build machine            12          killed            the same, killed for want of memory
+                                                                      after 15 min beside a sign-off run
 =====  ===============================  ==========  ================  =========================================
 
 r16 meets the 90-minute aim only because its build machine is about three
@@ -35,5 +40,5 @@ seventh of the first pass's markers, so an attempt to cut the time must
 reduce the work of the early passes, not only the first pass's markers
 (``runs/r12_global_route.rst``).
 
-The route takes up to 30 GB (peaks 28.9 GB in r16, 29.7 GB in r20), so nothing else of weight
-may share a 47 GB machine with it.
+The route takes up to 30 GB (peaks 28.9 GB in r16, 29.7 GB in r20, 30.1 GB in r22), so nothing else of weight
+may share a 47 GB machine with it; a sign-off run, which takes about 23 GB, is too much (r24).
