@@ -165,10 +165,18 @@ split would shorten. The latest sink stayed at 392.2 ps and 230 gates were
 padded, so the late branches are not the long leaves, and the change was
 not kept.
 
+Nor is the clock gates' placement the difference. Measured on the
+placements (``3_place.odb``) of r22 and of release 1.1's rebuilt tree step,
+60 and 70 of the 263 gates lie more than 30 um (Manhattan) from the centre
+of the sinks below them, with the same gates worst in both and the same
+spans (the drain read gate 49.9 and 46.5 um from its sinks' centre, its 63
+sinks spanning 139 um in both).
+
 What a next attempt should address, from these figures: the depth and the
-last stage of the late gated subtrees (the gate's place against its sinks,
-or the clustering of the tree builder), and padding that does not put
-large buffers above the gates.
+last stage of the late gated subtrees (the tree builder's clustering and
+buffering under the gates, which differ while the placement of gates and
+sinks does not), and padding that does not put large buffers above the
+gates.
 
 The resumed run's ``--record`` wrote 22 rows for ``stb_900`` into the
 clone's ``runs/signoff.csv``; they are not committed, since that run was
