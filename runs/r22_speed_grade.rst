@@ -210,7 +210,10 @@ Not done
 
 No clean run of the final ECO files signed off: the second column is the
 resumed run's routed base with the hold class of ``b22534e`` and a subset
-of sign-off. No release run and no views of the speed grade. Trial
+of sign-off. ``fc5fb5b``, after it, changes only the nets that the ECO's
+message lists (those that lost their wire, without the changed cells'
+nets); the nets routed again are the same. No release run and no views of
+the speed grade. Trial
 c1 was judged at the tree step only, on placement estimates, and ran its
 tree step at 4 threads. Release 1.1 was not rebuilt from a clean checkout
 after its build files changed (see the README's open list).
