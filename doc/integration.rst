@@ -103,9 +103,9 @@ together or alone.
 * Hold each reset low for at least four cycles of its own clock, with that
   clock running. The reset reaches the logic on the second edge and clears
   it on the third.
-* After ``rst_n`` rises, the block takes requests from the cycle that
-  follows the second ``clk`` edge sampling it high, and raises its readies a
-  cycle later.
+* After ``rst_n`` rises, the block is out of reset from the cycle that
+  follows the second ``clk`` edge sampling it high. Its readies rise, and it
+  takes its first requests, a cycle later.
 * A core reset alone withdraws ``dr_valid`` without a handshake. The L1 must
   drop the store that was on the link, or be reset together with the block.
 * A ring reset alone returns the ring registers to their defaults, which
@@ -137,15 +137,17 @@ Ports                          Edge   Clock          Input (ps)  Output (ps)
 ``dr_``, base                  East   ``clk``        470         470
 ``dr_``, revision              South  ``clk``        470         590
 ``ring_``                      South  ``ring_clk``   4,000       4,000
-``scan_en``, ``scan_in``,      South  ``clk``        590         590
-``scan_out`` bits 0 to 7
+``scan_in``, ``scan_out``      South  ``clk``        590         590
+bits 0 to 7
 ``scan_in``, ``scan_out``      South  ``ring_clk``   4,000       4,000
 bit 8
 ============================== ====== ============== =========== ===========
 
-In shift mode every scan port has 3,000 ps on its clock, and every other
-port the widest budget of the functional mode (590 ps, and 640 ps for the
-inputs of the revision). In functional mode ``scan_en`` must be held low.
+In shift mode ``scan_in`` and ``scan_out`` have 3,000 ps on their clock, and
+every other port the widest budget of the functional mode (590 ps, and 640 ps
+for the inputs of the revision). ``scan_en`` has no budget. Hold it constant
+in each mode, and change it only while both clocks are stopped. In functional
+mode ``scan_en`` must be held low.
 
 Every input reaches a register before any logic, and every output leaves a
 register, with two exceptions. ``dr_ready`` drives the load enable of the

@@ -33,8 +33,9 @@ Transfers
 
 Outputs
    All outputs leave registers and have a defined value in each cycle once
-   the block is out of reset. The fields of a response are zero while its
-   valid (or ``done``) is low.
+   the block is out of reset. The fields of a response, of the drain link
+   and of ``ring_out`` are zero while its valid (or ``done``) is low, and
+   ``ldN_fwd_data`` is zero unless the status is hit.
 
 Byte lanes
    Addresses are doubleword addresses (``vaddr[23:3]``). Byte *i* of a
@@ -128,9 +129,9 @@ edge after ``rst_n`` falls, except the two tag outputs, which show 0 and 1
 (the tags of the first allocation) during and after the reset. The readies
 stay low up to and including cycle *R*. ``ldN_ready``, ``lpaN_ready`` and
 ``rob_ready`` rise in cycle *R* + 1 and stay high until the next core reset;
-the store pipes' readies can rise from cycle *R* + 1. No port takes a
-request while the logic behind it is in reset, and the first request taken
-is one in the first cycle in which its ready is high. Because a sender cannot
+the store pipes' readies follow their rules from cycle *R* + 1. No port
+takes a request while the logic behind it is in reset, and the first request
+taken is one in the first cycle in which its ready is high. Because a sender cannot
 know cycle *R* exactly (``rst_n`` is asynchronous, and its own synchronizer
 may release a cycle apart from this one), it watches the readies. The same
 rules hold for ``ring_rst_n`` on ``ring_clk``, with ``ring_in_ready`` rising
@@ -287,9 +288,11 @@ buffer. Until ``drain`` reaches the target, the drain ignores
 the watermark, the age rule and the drain pause. ``rob_fence_done`` is then
 high for exactly one cycle, in cycle max(*t* + 2, *h* + 2), where *h* is the
 handshake (or silent retirement) of the last store before the target. A
-fence that arrives while another is pending replaces the target, and one
-pulse answers both. Entries that are held after their drain do not delay the
-pulse, and stores allocated after the fence are not waited for.
+fence that arrives while another is pending replaces the target. A pulse
+answers every fence at the ports two or more cycles before it, so a fence in
+the cycle before a pulse gets a pulse of its own. Entries that are held
+after their drain do not delay the pulse, and stores allocated after the
+fence are not waited for.
 
 Load lookup
 -----------
@@ -346,6 +349,10 @@ of:
 #. the drain, when it reads a word again after an uncorrectable drain copy,
 #. a lookup in its next slot, pipe 0 before pipe 1,
 #. a lookup in its own slot, pipe 0 before pipe 1.
+
+Only a lookup that can still hit takes a read: F covers the load's mask, F's
+data write was presented in cycle *L* + 1 or earlier, F is not blocked and
+forwarding is enabled.
 
 Every lookup that wants the row being read in that cycle is served by the
 same read. A lookup not served in either slot answers retry, and its
@@ -418,7 +425,9 @@ one read a cycle, and a check may use cycle *C* + 1 (its own slot) or *C* + 2
 #. a check in its own slot, pipe 0 before pipe 1.
 
 The drain reads a page only for a committed store whose data and page are
-written, and only while its read-ahead queue holds fewer than two pages.
+written, and only while its read-ahead queue holds fewer than two pages. The
+drain reads the pages of committed stores in tag order, at most six stores
+ahead of the oldest store not yet drained.
 
 Every check that wants the row being read is served by the same read. A
 check that needs a read is always served when at most one other check at the
@@ -435,7 +444,7 @@ Port            Dir   Width Description
 =============== ===== ===== ==================================================
 ``dr_valid``    out   1     Store on the link
 ``dr_addr``     out   56    Physical address ``{ppn, vaddr[11:3], 3'b000}``
-``dr_data``     out   64    Store data
+``dr_data``     out   64    Store data. Bytes outside ``dr_mask`` are free.
 ``dr_mask``     out   8     Store byte mask
 ``dr_ready``    in    1     The L1 takes the store
 =============== ===== ===== ==================================================
@@ -751,7 +760,9 @@ ring reset does not stop core traffic.
      - ``ring_in_ready`` is low through ring cycle *R*, so no packet is
        taken, and ``ring_out_valid`` is low. Packets held in the node when
        the reset reaches it are dropped. Registers return to their reset
-       values. Core events during the reset may be lost.
+       values. The core side can take the reset values of the control and
+       watermark from the fall of ``ring_rst_n``, and has them within 32 ring
+       cycles of ring cycle *R*. Core events during the reset may be lost.
 
 Requests that arrive after ``rst_n`` falls but before the reset has reached
 the logic are lost with the rest of the buffer. The L1 must discard a store
@@ -765,7 +776,9 @@ The rules above assume that the core:
 * sends ``sa1_valid`` only with ``sa0_valid``,
 * holds each request while its ready is low,
 * sends one data write and one page write for each store, from the cycle
-  after its allocation, and none for a store once a flush has removed it,
+  after its allocation, and none for a store once a flush has removed it
+  (a write held at a low ready is withdrawn from cycle *t* + 1, for a flush
+  in cycle *t*),
 * commits only allocated stores, does not flush a committed one, and
   keeps ``rob_flush_tag`` at most ``ENTRIES`` - 1 tags beyond ``tail``,
 * after a translation fence, flushes the younger stores that it translated
