@@ -30,6 +30,9 @@ r22    current build machine            12          1 h 14 min 48 s   the 900 MH
                                                                       30.1 GB peak)
 r24    current build machine            12          killed            the same, killed for want of memory
                                                                       after 15 min beside a sign-off run
+r25    current build machine            12          1 h 21 min 32 s   release 1.1 again from a clean
+                                                                      checkout, the same router work as r20
+                                                                      (30.8 GB peak)
 =====  ===============================  ==========  ================  =========================================
 
 r16 meets the 90-minute aim only because its build machine is about three
@@ -40,5 +43,5 @@ seventh of the first pass's markers, so an attempt to cut the time must
 reduce the work of the early passes, not only the first pass's markers
 (``runs/r12_global_route.rst``).
 
-The route takes up to 30 GB (peaks 28.9 GB in r16, 29.7 GB in r20, 30.1 GB in r22), so nothing else of weight
+The route takes up to 30 GB (peaks 28.9 GB in r16, 29.7 GB in r20, 30.1 GB in r22, 30.8 GB in r25), so nothing else of weight
 may share a 47 GB machine with it; a sign-off run, which takes about 23 GB, is too much (r24).

@@ -1,6 +1,6 @@
 # Rhyolite-STB
 
-Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server core, one instance per core. Two store-address pipes allocate entries in order, store-data and store-page pipes fill them, two load pipes forward bytes from the youngest older matching store before translation, two check pipes squash wrong forwards, and committed stores drain in order to the L1 data cache. The block is the Verilog module `stb`, a flat hard block in ASAP7 at 850 MHz, built with OpenROAD-flow-scripts: 81 entries in three banks of five `fakeregfile_32x46` macros (15 in all). It is delivered as two databases: the block, and a revision with the drain link on the south edge. A 900 MHz speed grade is in work, not released.
+Rhyolite-STB is the virtual-address store buffer of an out-of-order RV64 server core, one instance per core. Two store-address pipes allocate entries in order, store-data and store-page pipes fill them, two load pipes forward bytes from the youngest older matching store before translation, two check pipes squash wrong forwards, and committed stores drain in order to the L1 data cache. The block is the Verilog module `stb`, a flat hard block in ASAP7 at 850 MHz, built with OpenROAD-flow-scripts: 81 entries in three banks of five `fakeregfile_32x46` macros (15 in all). It is delivered as two databases: the block, and a revision with the drain link on the south edge. A 900 MHz speed grade is open and not released.
 
 ![Placement by unit of release 1.1's block (run r20, make picture): entry array blue, lookup orange, check red, write green, queue control purple, drain brown, ring pink, macros dark grey; pins: load west, store north, drain east, the rest south](doc/images/stb_placed.png)
 
@@ -8,7 +8,7 @@ Routing layers: [doc/images/stb_routed.png](doc/images/stb_routed.png).
 
 ## Status
 
-**Release 1.1** (850 MHz) is the hand-off: the two databases that `make signoff` builds from the build files of `e8a8e31`, rebuilt in run r20 from a clean checkout with an empty `build/` ([runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst)). `signoff run signoff/stb.toml` gives **SIGNOFF PASS** on the block (variant `eco`, 28 checks, `signoff/pending` empty) and `signoff/stb_eco.toml` on the drain link revision (variant `eco_top`, 29 checks, clock tree frozen); every own script passes on sign-off's extraction, and `signoff run --release` passes on both (29 and 30 checks). Hand-off notes: [doc/integration.rst](doc/integration.rst).
+**Release 1.1** (850 MHz) is the hand-off: the two databases that `make signoff` builds from the build files of `e8a8e31`, rebuilt in run r20 from a clean checkout with an empty `build/` ([runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst)), and rebuilt again in run r25 from `1735456`, whose build files carry the speed grade's changes, with every figure equal and both release runs passing ([runs/r25_release_rebuild.rst](runs/r25_release_rebuild.rst)). `signoff run signoff/stb.toml` gives **SIGNOFF PASS** on the block (variant `eco`, 28 checks, `signoff/pending` empty) and `signoff/stb_eco.toml` on the drain link revision (variant `eco_top`, 29 checks, clock tree frozen); every own script passes on sign-off's extraction, and `signoff run --release` passes on both (29 and 30 checks). Hand-off notes: [doc/integration.rst](doc/integration.rst).
 
 ### Speed grade at 900 MHz (release 1.2): open
 
@@ -26,7 +26,7 @@ The tree step builds late gated branches at this period (latest sink 391 ps at t
 
 ## Targets and results of release 1.1
 
-Figures from run r20 (equal to the first sign-off run r19), by `signoff` or own scripts; all runs: [runs/runs.rst](runs/runs.rst).
+Figures from run r20 (equal to the first sign-off run r19 and to the rebuild r25), by `signoff` or own scripts; all runs: [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Result |
 |---|---|---|
@@ -48,9 +48,8 @@ Figures from run r20 (equal to the first sign-off run r19), by `signoff` or own 
 
 ## What is open
 
-- **900 MHz speed grade**: own skew, insertion and idle power missed (above); one attempt (r22) and one tree-step trial (c1) so far.
-- **Release 1.1's build files** changed for the speed grade (`Makefile` include, `flow/eco.tcl`, `eco/hold.tcl`, `eco/changes.tcl`, `eco/clock_split.tcl`, two own scripts): new behaviour only under the speed grade's variables or where release 1.1 never went, and the make database compares equal, but no clean rebuild has shown release 1.1's routed base and ECO results unchanged.
-- **Routing time**: about 90 minutes is the project's own turnaround aim (the statement of work sets none); 1 h 12 min to 1 h 19 min at 12 threads (r16 to r22) meets it only on this machine, three times as fast as the one that took 3 h 29 min ([runs/routing_time.rst](runs/routing_time.rst)).
+- **900 MHz speed grade**: own skew, insertion and idle power missed (above); one attempt (r22) and one tree-step trial (c1) so far; work on it is paused.
+- **Routing time**: about 90 minutes is the project's own turnaround aim (the statement of work sets none); 1 h 12 min to 1 h 22 min at 12 threads (r16 to r25) meets it only on this machine, three times as fast as the one that took 3 h 29 min ([runs/routing_time.rst](runs/routing_time.rst)).
 - **Flow's written constraints**: the ECO's clock class writes its constraints without the derates, so its final report times without OCV; every other stage keeps them (r21, against r17's reading). The speed grade puts them back at every load.
 - **Hold delay step**: release 1.1 has one, `HB4xp67`; the speed grade adds HB3 to HB1 where setup is short (unused in r22).
 - **Clock tree**: why the drain read clock branch is late was not found.
@@ -61,7 +60,7 @@ Figures from run r20 (equal to the first sign-off run r19), by `signoff` or own 
 
 The test command, run by CI on every landing, is `make ci`: `signoff run signoff/stb.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan, scan and early sign-off checks (`make ci-flow`) and the four-state reset simulation, in 7 to 10 minutes.
 
-`make signoff` builds and signs off release 1.1 into `build/stb`: the layout to the GDS, sign-off's extraction, the closure ECO (`make eco`: a clock class, then a hold class), then the block's sign-off with its own scripts beside the drain link revision (`make eco-top`); 2 h 53 min from an empty folder in r20, detailed routing 1 h 19 min at up to 30 GB. `make signoff-900` does the same for the 900 MHz block into `build/stb_900`. Sign-off itself takes about 23 GB, so neither it nor anything else of weight may run beside a detailed route on a 47 GB machine (r24). Thread counts are fixed in the `Makefile`, since the router's result depends on them. After a build, `make views` (`views-900`), `make pin-orders` (`pin-orders-900`, compared with `doc/pin_orders/base`), `make picture` and `make routed-picture` write the hand-off views, pin orders and pictures. The design is in [doc/specification.rst](doc/specification.rst), the ports in [doc/interface.rst](doc/interface.rst).
+`make signoff` builds and signs off release 1.1 into `build/stb`: the layout to the GDS, sign-off's extraction, the closure ECO (`make eco`: a clock class, then a hold class), then the block's sign-off with its own scripts beside the drain link revision (`make eco-top`); 2 h 53 min and 3 h 3 min from an empty folder in r20 and r25, detailed routing 1 h 19 min and 1 h 22 min at up to 31 GB. `make signoff-900` does the same for the 900 MHz block into `build/stb_900`. Sign-off itself takes about 23 GB, so neither it nor anything else of weight may run beside a detailed route on a 47 GB machine (r24). Thread counts are fixed in the `Makefile`, since the router's result depends on them. After a build, `make views` (`views-900`), `make pin-orders` (`pin-orders-900`, compared with `doc/pin_orders/base`), `make picture` and `make routed-picture` write the hand-off views, pin orders and pictures. The design is in [doc/specification.rst](doc/specification.rst), the ports in [doc/interface.rst](doc/interface.rst).
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`, for the pictures) and rumur (`make model`, outside CI).
 
